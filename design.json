@@ -1,0 +1,30 @@
+{
+  "top": "trigger_engine",
+  "files": [
+    "rtl/trigger_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/bit_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/sram_1r1w_64x64.sv",
+    "rtl/sram_1rw_128x64.sv",
+    "rtl/sram_1rw_256x64.sv",
+    "rtl/sram_1rw_64x28.sv",
+    "rtl/trigger_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "apb_pclk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/trigger_engine_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_128x64", "fakeram_256x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/trigger_engine_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,208 @@
+====================================================
+Eye-Mask and Jitter Trigger Engine: Interface
+====================================================
+
+1 Ports
+=======
+
+The ports are grouped by interface. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the constraints.
+
+.. table:: Ports
+
+   ======================= ===== ======= ============ =========================================================
+   Port                    Dir   Width   Clock        Description
+   ======================= ===== ======= ============ =========================================================
+   ``clk``                 in    1                    core clock, 1.0625 GHz
+   ``rst_n``               in    1       async        core reset, active low, synchronized inside
+   ``smp_data``            in    80      ``clk``      8 samples of 10 bits, sample 0 (earliest) in bits 9:0
+   ``smp_valid``           in    1       ``clk``      the word's samples are valid
+   ``trg_out``             out   1       ``clk``      trigger, a one-cycle pulse
+   ``trg_sync``            in    1       ``clk``      one-cycle pulse: timestamp 0, window start, oscillator restart
+   ``trg_rec_valid``       out   1       ``clk``      a hit record is on ``trg_rec_data``
+   ``trg_rec_ready``       in    1       ``clk``      the controller takes the record
+   ``trg_rec_data``        out   64      ``clk``      hit record
+   ``apb_pclk``            in    1                    APB clock, 125 MHz
+   ``apb_presetn``         in    1       async        APB reset, active low, synchronized inside
+   ``apb_psel``            in    1       ``apb_pclk`` APB select
+   ``apb_penable``         in    1       ``apb_pclk`` APB enable
+   ``apb_pwrite``          in    1       ``apb_pclk`` APB write
+   ``apb_paddr``           in    16      ``apb_pclk`` byte address, bits 1:0 ignored
+   ``apb_pwdata``          in    32      ``apb_pclk`` write data
+   ``apb_prdata``          out   32      ``apb_pclk`` read data
+   ``apb_pready``          out   1       ``apb_pclk`` transfer complete
+   ``apb_pslverr``         out   1       ``apb_pclk`` transfer error
+   ``apb_irq``             out   1       ``apb_pclk`` interrupt, active high level
+   ``scan_en``             in    1       shift        scan enable, 0 in the ``func`` mode
+   ``scan_in``             in    N       shift        scan chain inputs
+   ``scan_out``            out   N       shift        scan chain outputs, 0 while ``scan_en`` is 0
+   ======================= ===== ======= ============ =========================================================
+
+The chain count N is 32, so that no chain exceeds 700 flip-flops. A
+testbench ties ``scan_en`` and ``scan_in`` to 0.
+
+The record port follows the usual valid and ready rule: a record is
+taken at an edge where ``trg_rec_valid`` and ``trg_rec_ready`` are both
+1, and ``trg_rec_data`` does not change while ``trg_rec_valid`` is 1 and
+``trg_rec_ready`` is 0.
+
+2 Address map
+=============
+
+APB addresses are byte addresses of 32-bit words. An access outside the
+regions below ends with ``apb_pslverr``.
+
+.. table:: Regions
+
+   ================= ======== =================================================== ======
+   Region            Base     Content                                             Access
+   ================= ======== =================================================== ======
+   registers         0x0000   section 3                                           R/W
+   vertices          0x0400   64 words, bound b vertex v at 0x0400 + 4 (16 b + v) R/W
+   histograms        0x1000   lane l bin k at 0x1000 + 0x400 l + 8 k              R
+   frame             0x2000   front frame bin b at 0x2000 + 8 b                   R
+   ================= ======== =================================================== ======
+
+A vertex word holds the phase in bits 11:0, the signed amplitude in bits
+23:12 and the flags in bits 27:24 (bit 24: last vertex). Bits 31:28 read
+as 0. A histogram bin is two words: count bits 31:0 at the lower address
+and count bits 39:32 in bits 7:0 at the upper one. A frame bin is two
+words: power bits 31:0 and power bits 47:32 in bits 15:0.
+
+3 Registers
+===========
+
+The registers are in the core domain. Writes to read-only registers and
+to undefined bits are ignored. Counters are 32 bits, wrap, and are
+cleared by the core reset and by CMD.CLEAR.
+
+.. table:: Registers
+
+   ====== ================ ====== ============= ================================================================
+   Offset Name             Access Reset         Fields
+   ====== ================ ====== ============= ================================================================
+   0x000  ID               R      0x54524731    identification
+   0x004  CTRL             R/W    0x00000020    0 MASK_EN, 1 CDR_EN, 2 HIST_EN, 3 SPEC_EN, 4 REC_EN, 5 SYNC_NCO
+   0x008  CMD              W      0             0 START, 1 ARM, 2 CLEAR (reads 0)
+   0x00C  STATUS           R      0             2:0 record state, 3 FINISH_BUSY, 4 FRAME_VALID, 5 FRONT, 6 ARMING, 7 ARMED
+   0x010  IRQ_STATUS       R/W1C  0             0 RECORD_DONE, 1 SPEC_DONE, 2 ARM_DONE, 3 REC_DROP
+   0x014  IRQ_ENABLE       R/W    0             same bits as IRQ_STATUS
+   0x018  THRESHOLD        R/W    0             9:0 thr (signed), 24:16 hyst
+   0x01C  NCO_FREQ         R/W    0x003C3C3C    23:0 nominal f (4 Gb/s: 0x3C3C3C, 2 Gb/s: 0x1E1E1E)
+   0x020  LOOP_GAIN        R/W    0x00000D05    3:0 kp, 12:8 ki
+   0x024  HIST_CFG         R/W    3             2:0 ZOOM
+   0x028  RECORD_LEN       R/W    64            15:0 windows a record
+   0x02C  RATIO            R/W    100           15:0 periodic jitter ratio to the floor
+   0x030  HOLDOFF          R/W    0             15:0 words
+   0x034  MASK_CTRL        R/W    7             0 EYE, 1 UPPER, 2 LOWER
+   0x040  POINTS_TESTED    R      0             points tested
+   0x044  CROSSINGS        R      0             crossings timed
+   0x048  CROSS_DROPPED    R      0             crossings beyond the fourth in a word
+   0x04C  BIN_UPDATES      R      0             Goertzel bin updates in the current or last record
+   0x050  HIT_WORDS        R      0             hit words
+   0x054  TRIGGERS         R      0             triggers fired
+   0x058  REC_WRITTEN      R      0             hit records written
+   0x05C  REC_DROPPED      R      0             hit records dropped
+   0x060  TIE_SUM          R      0             sum of TIE in the current or last record
+   0x064  TIE_COUNT        R      0             crossings in the current or last record
+   0x068  WINDOWS          R      0             windows ended in the current or last record
+   0x06C  NCO_PHASE        R      0             23:0 phi0 of the word at the oscillator when the read executes
+   0x070  NCO_FREQ_NOW     R      0x003C3C3C    23:0 f of that word
+   0x074  FLOOR_LO         R      0             floor bits 31:0
+   0x078  FLOOR_HI         R      0             floor bits 47:32
+   0x07C  PJ_LO            R      0             periodic jitter sum bits 31:0
+   0x080  PJ_HI            R      0             periodic jitter sum bits 53:32
+   0x084  RJ_LO            R      0             random jitter sum bits 31:0
+   0x088  RJ_HI            R      0             random jitter sum bits 53:32
+   0x08C  PJ_BINS_LO       R      0             bins 31:0 counted as periodic jitter
+   0x090  PJ_BINS_HI       R      0             bins 63:32
+   0x094  PJ_COUNT         R      0             6:0 number of periodic jitter bins
+   ====== ================ ====== ============= ================================================================
+
+The record states in STATUS bits 2:0 are 0 IDLE, 1 CLEAR, 2 WAIT, 3 RUN
+and 4 DONE. A CTRL or configuration change takes effect within 16 cycles
+of its execution, and words captured in that time may be handled under
+either setting. A configuration change during a record leaves that
+record's results unspecified.
+
+4 Transfers
+===========
+
+Every APB transfer reaches the core domain through one four-phase
+request and acknowledge handshake of levels. The APB side registers the
+address, direction and write data at the setup phase and raises the
+request. The core executes the request within 5 ``clk`` cycles of the
+setup phase's ``apb_pclk`` edge, or later where the transfer waits for a
+memory (section 5), and raises the acknowledge with the read data and
+the error flag. ``apb_pready`` stays low until the acknowledge has been
+synchronized, so a transfer takes at least 3 wait states. The request
+falls when the transfer completes, and the next request is raised only
+after the acknowledge has fallen.
+
+A transfer ends with ``apb_pslverr`` at 1, and without effect, when:
+
+* its address is outside the regions of section 2;
+* it writes the histogram or frame region;
+* it reads a histogram while the record state is not DONE;
+* it reads the frame while FRAME_VALID is 0;
+* it writes CMD with START while the record state is CLEAR, WAIT or RUN,
+  or with ARM while ARMING is 1;
+* the core reset is active, or the core has not seen the request low
+  since its reset ended (section 6).
+
+5 Where requests meet
+=====================
+
+The table gives the outcome wherever two requests can meet on one
+address or resource.
+
+.. table:: Shared resources
+
+   ============================================ ================================================================
+   Case                                         Outcome
+   ============================================ ================================================================
+   frame read against copy and finish            the copy and the finish unit take the frame memory first; the
+                                                read waits and returns the front frame as it is when it executes
+   histogram read against a record               refused with an error outside DONE; in DONE the bins are final
+   vertex access against arming                  the access waits until arming ends
+   ARM while the mask is testing                 testing stops at the edge that executes ARM and resumes when
+                                                ARMED is set
+   START while the finish unit runs              accepted; the finish ends before the new record does
+   record FIFO full                              the newest record is dropped and counted; order is kept
+   IRQ_STATUS clear against a new event          the event wins and its bit stays set
+   CMD.CLEAR against a counter increment         the counter reads 0 after the edge that executes CLEAR
+   ``trg_sync`` during a record                  the current window ends early and a new window begins
+   ============================================ ================================================================
+
+6 Resets
+========
+
+A reset clears only its own domain's registers.
+
+**Core reset alone** (``rst_n`` low). From the edge at which it acts, the
+core forces ``trg_out`` and ``trg_rec_valid`` low, ignores ``smp_valid``
+and ``trg_sync``, and returns every register, counter, state and the
+oscillator to its reset value. A trigger already in flight may still
+pulse before the reset acts. Records in the FIFO are lost. The APB side
+ends every transfer with ``apb_pslverr`` while the synchronized core
+reset level is high. The core executes a request only after it has seen
+the request low since its reset ended, and answers any other with an
+error, so a reset too short for the APB side to see cannot repeat a
+write. A transfer that overlaps a core reset ends with OKAY or
+``apb_pslverr``. Registers that it wrote are cleared by the reset, and a
+memory write may or may not have taken place. The first word captured
+after the reset ends is processed normally.
+
+**APB reset alone** (``apb_presetn`` low). The APB side returns to idle
+with ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` low, and the core keeps
+running. A transfer in progress is abandoned, and a write that the core
+had already executed keeps its effect. After the reset the APB side
+holds ``apb_pready`` low until its acknowledge synchronizer has refilled
+and shows the acknowledge low, then serves the next transfer normally.
+
+7 Interrupt
+===========
+
+``apb_irq`` is 1 while any bit of IRQ_STATUS and IRQ_ENABLE is set in
+both. The level passes a two-stage synchronizer into ``apb_pclk`` and
+follows the registers within 4 ``apb_pclk`` cycles.

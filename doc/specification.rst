@@ -1,0 +1,387 @@
+==========================================================
+Eye-Mask and Jitter Trigger Engine: Block Specification
+==========================================================
+
+1 Design
+========
+
+The trigger engine takes one channel's ADC word of 8 samples of 10 bits
+per cycle at 1.0625 GHz (8.5 GS/s), interpolates it to 16 points, tests
+every point against an eye mask and fires a trigger and writes a hit
+record on a hit. In parallel it times up to four threshold crossings a
+cycle, recovers the data clock with a second-order loop, builds a
+histogram of each crossing's time interval error (TIE) and estimates the
+TIE spectrum to separate periodic from random jitter. Control is APB3 on
+its own 125 MHz clock.
+
+The block is the level ``trigger_engine``. It is implemented flat on
+ASAP7 with about 50,000 standard cells and nine SRAM macros, and the ASIC
+carries four instances, one per input channel. Ports, registers and the
+rules at the boundary are given in the interface description (document
+"Eye-Mask and Jitter Trigger Engine: Interface"). This document defines
+the function bit-exactly, the pipeline, the memories, the floorplan and
+the clock, power and test structure.
+
+1.1 Notation
+------------
+
+A *word* is the content of ``smp_data`` and ``smp_valid`` captured at one
+rising edge of ``clk``. Words are numbered n = 0, 1, 2, ... in the order
+of capture, one a cycle, whether valid or not. Edge 0 of word n is the
+edge that captures it into the input register, and edge k is the k-th
+edge after that one. ``x >>> k`` is an arithmetic right shift (floor
+division by 2^k), ``trunc(a / b)`` rounds toward zero and
+``clamp(x, lo, hi)`` limits x to the closed range. All fields are two's
+complement where they are called signed.
+
+2 Clocks, resets and modes
+==========================
+
+The block has two clock domains and two modes.
+
+.. table:: Clocks
+
+   ============ ========== ================================ =====================================
+   Name         Port       Period                           Use
+   ============ ========== ================================ =====================================
+   ``clk``      ``clk``    0.941 ns (1.0625 GHz)            every unit except the APB slave
+   ``apb_pclk`` ``apb_pclk`` 8.0 ns, asynchronous to ``clk`` APB slave and interrupt output
+   ============ ========== ================================ =====================================
+
+In the ``func`` mode both clocks run at their periods. In the ``shift``
+mode ``scan_en`` is 1 and both clocks run at 10 ns. Clock uncertainty is
+28 ps for setup and 8 ps for hold on every clock. Derates are 5% early
+and late on cells and nets. Timing is signed off at SS 0.63 V 100 C for
+setup and hold and at FF for hold.
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``apb_presetn`` for ``apb_pclk``. No flip-flop has an asynchronous reset,
+because the kit's only scan flip-flop has none. Each reset input passes
+through a synchronizer (three stages in ``clk``, two in ``apb_pclk``)
+whose output is the domain's synchronous reset. The core reset therefore
+acts from the fourth ``clk`` edge after ``rst_n`` falls (the fifth at
+worst) and is released from the fourth edge after ``rst_n`` rises. Every
+clock-gate enable, unit-level and inferred, is ORed with its domain's
+reset, so every flip-flop sees clock edges while its domain is in reset.
+
+3 Pipeline
+==========
+
+Every unit except the APB slave runs on ``clk``. The table gives each
+unit's stages and the edge, counted from edge 0 of a word, at which its
+result for that word is in a register.
+
+.. table:: Units and latencies
+
+   ===================== ========================================================== ======== ==============
+   Unit                  Function                                                   Stages   Result at edge
+   ===================== ========================================================== ======== ==============
+   Input                 registers ``smp_data``, ``smp_valid`` and ``trg_sync``     1        0
+   Interpolator          half-band midpoints, 16 points a word                      3        3
+   Crossing              hysteresis crossings, first four compacted into lanes      2        5
+   Crossing dividers     9-bit quotient per lane, 3 bits a stage                    3        8
+   Clock recovery        oscillator (phase of word n at edge 3), TIE, loop update   3        TIE at 10, loop at 11
+   Mask                  64 bound evaluators (16 points x 4 bounds)                 5        8
+   Trigger and records   hit OR, hold-off, record assembly, ``trg_out``             2        10
+   Histogram             read, increment, write per lane, with forwarding           3        not bound
+   Window                TIE sum and count per 32-word window, sequential divide    about 20 not bound
+   Spectrum              two multiply-add units, 32 bins each                       5        not bound
+   Spectrum finish       copy, power, floor, periodic and random jitter             serial   within 600 cycles
+   Mask arming           expansion of the vertex lists into segment tables          serial   before use
+   APB slave             APB3 with wait states and a four-phase handshake           2 to 8   APB cycles
+   ===================== ========================================================== ======== ==============
+
+The trigger latency is exactly 10 edges for every hit word, because the
+acquisition controller's pretrigger offset is a fixed count (limit: 12).
+The loop latency, from edge 0 of a word to the oscillator update that
+includes its crossings, is 11 edges (limit: 14, which the loop's phase
+margin assumes).
+
+4 Function
+==========
+
+4.1 Words, timestamps and windows
+---------------------------------
+
+A word is *valid* when ``smp_valid`` was 1 at its capture and the core
+was not in reset. Sample i of a word (i = 0 to 7) is ``smp_data[10i+9:10i]``;
+sample 0 is the earliest. An invalid word marks samples that were lost;
+signal time still passes.
+
+The timestamp of a word counts words. A word captured with ``trg_sync``
+at 1 has timestamp 0, and every later word has its predecessor's
+timestamp plus 1, modulo 2^32. The first word captured after the core
+reset ends also has timestamp 0. ``trg_sync`` is honoured in every word,
+valid or not, except while the core is in reset.
+
+A *window* is a run of 32 words. A word whose timestamp is a multiple of
+32 begins a window. A ``trg_sync`` therefore also ends the current window
+early and begins a new one.
+
+4.2 Interpolator
+----------------
+
+Each word gives 16 points. Point 2i is sample s[i] and point 2i+1 is the
+midpoint between s[i] and s[i+1], i = 0 to 7:
+
+    m[i] = clamp((9 (s[i] + s[i+1]) - s[i-1] - s[i+2] + 8) >>> 4, -512, 511)
+
+Here s[-1] is sample 7 of the previous word, and s[8] and s[9] are
+samples 0 and 1 of the next word. The expression is computed exactly, so
+the result is rounded half up and then saturated to 10 bits.
+
+Where a neighbour word is invalid, its samples are replaced by the
+nearest sample of the word itself: s[-1] = s[0] when the previous word is
+invalid, and s[8] = s[9] = s[7] when the next word is invalid. The points
+of an invalid word are not used.
+
+4.3 Crossings
+-------------
+
+The crossing unit looks at 16 *intervals* a word. Interval k (k = 0 to
+15) runs from point k-1 to point k, where point -1 is point 15 of the
+previous word. Interval 0 is not examined when the previous word is
+invalid.
+
+The threshold ``thr`` (10 bits, signed) and hysteresis ``hyst`` (9 bits,
+unsigned) come from the THRESHOLD register. Comparisons use exact
+integers.
+
+* A point p is *low* when p <= thr - hyst and *high* when p >= thr + hyst.
+* Interval k is a *rising candidate* when p[k-1] < thr <= p[k] and a
+  *falling candidate* when p[k-1] >= thr > p[k].
+* The rising arm is set by a low point and cleared by a rising candidate.
+  A rising candidate whose arm was set is a rising crossing. The falling
+  arm is set by a high point and cleared by a falling candidate, alike.
+* Events are taken in order: interval k's candidate, then point k's
+  level. Both arms are cleared at the first valid word after an invalid
+  one, before its interval 0, and while the crossing unit is disabled.
+
+The crossings of a word are numbered in interval order. The first four
+go to lanes 0 to 3 in that order. Further crossings in the word are not
+timed and add to the CROSS_DROPPED counter.
+
+Each lane's crossing is timed by linear interpolation to 1/256 of a
+point, truncated:
+
+* rising: n = thr - p[k-1], d = p[k] - p[k-1]
+* falling: n = p[k-1] - thr, d = p[k-1] - p[k]
+* q = floor(256 n / d), so 0 <= q <= 256 and d is 1 to 1023.
+
+The crossing lies q/256 of a point after point k-1.
+
+4.4 Clock recovery
+------------------
+
+The recovered clock is a numerically controlled oscillator measured in
+unit intervals (UI). Phases are 24-bit fractions of a UI (unit 2^-24 UI,
+modulo 1 UI), and the frequency f is a 24-bit fraction of a UI per point.
+A recovered edge lies at every whole UI. For word n the oscillator gives
+phi0[n], the phase of point 0, and f[n]. Point k of word n has the phase
+
+    phi[n, k] = (phi0[n] + k f[n]) mod 2^24
+
+A crossing in interval k of word n with quotient q has the phase
+
+    phic = (phi0[n] + (k-1) f[n] + floor(q f[n] / 256)) mod 2^24
+
+and its TIE is phic read as a signed 24-bit value, shifted: ``TIE =
+signed(phic) >>> 12``. The TIE is in units of 1/4096 UI, lies in
+[-2048, 2047] (the wrap to [-1/2, 1/2) UI around the nearest edge) and is
+positive when the crossing is late.
+
+S[m] is the sum of the TIE values of the crossings timed in word m (0 for
+a word with none, and for every invalid word). The loop is
+
+    phi0[n+1] = (phi0[n] + 16 f[n] - ((S[n-7] * 2^12) >>> kp)) mod 2^24
+    f[n+1]    = clamp(f[n] - ((S[n-7] * 2^12) >>> ki), 0, 2^24 - 1)
+
+with kp and ki from the LOOP_GAIN register. Through a run of invalid
+words phi0 advances by 16 f with f held and no correction.
+
+While CDR_EN is 0, phi0[n] = 0 and f[n] = NCO_FREQ for every word, and no
+crossings are timed. A word captured with ``trg_sync`` at 1 while
+SYNC_NCO is 1 takes phi0 = 0 and f = NCO_FREQ, and the sums S[m] of
+earlier words are not applied to it or to later words. After the core
+reset the oscillator starts with phi0 = 0 and f = NCO_FREQ.
+
+4.5 Mask test and trigger
+-------------------------
+
+**Bounds.** The mask has four bounds: 0 the eye top, 1 the eye bottom,
+2 the upper band and 3 the lower band. Each bound is a piecewise-linear
+amplitude over phase, given by up to 16 vertices in the vertex memory
+(phase 12 bits unsigned, amplitude 12 bits signed, flags 4 bits). Vertex
+L is the first whose flag bit 0 (last) is set, or vertex 15. Vertex
+phases of a bound must not decrease; otherwise that bound's values are
+not specified.
+
+**Segments.** Arming expands each bound into S + 1 breakpoints at the
+phases P[j] = j 4096 / S, j = 0 to S. The segment count S is a design
+constant, 8 in this implementation. The breakpoint value is
+
+* a[0] when P[j] <= p[0], and a[L] when P[j] >= p[L];
+* otherwise, with i the largest index below L with p[i] <= P[j]:
+  ``bp[j] = a[i] + trunc((a[i+1] - a[i]) (P[j] - p[i]) / (p[i+1] - p[i]))``.
+
+**Evaluation.** For a point of phase phi[n, k] let ph be its top 12 bits
+(``phi[n, k] >>> 12``) and a its amplitude. With b = log2 S, the segment
+is ``s = ph >> (12 - b)`` and ``frac = (ph >> (5 - b)) mod 128``. The
+bound at the point is
+
+    v = bp[s] + (((bp[s+1] - bp[s]) * frac) >>> 7)
+
+The point hits when any enabled condition holds (MASK_CTRL):
+
+========= ========================================= ============
+Condition Holds when                                 Enable bit
+========= ========================================= ============
+eye       v1 < a < v0 (inside the eye)               EYE
+upper     a > v2                                     UPPER
+lower     a < v3                                     LOWER
+========= ========================================= ============
+
+A word is *tested* when it is valid, MASK_EN and CDR_EN are 1, and the
+mask is armed. Each tested word adds 16 to POINTS_TESTED. A tested word
+with at least one hit point is a *hit word* and adds 1 to HIT_WORDS.
+
+Each evaluator first compares the amplitude with its bound's minimum and
+maximum over all breakpoints and loads its segment, multiply and compare
+registers only when that cannot decide the comparison. This saves power
+and changes no result.
+
+**Trigger.** ``trg_out`` is 1 for exactly one cycle, after edge 10 of a
+hit word, when no trigger was fired for any of the HOLDOFF words before
+it (HOLDOFF = 0 lets every hit word fire). Each trigger adds 1 to
+TRIGGERS.
+
+4.6 Hit records
+---------------
+
+While REC_EN is 1, every hit word writes one 64-bit record. The *first
+hit point* is the hit point of lowest index.
+
+.. table:: Hit record
+
+   ======= ============================================================
+   Bits    Field
+   ======= ============================================================
+   31:0    timestamp of the hit word
+   35:32   index of the first hit point
+   36      eye condition at the first hit point
+   37      upper condition at the first hit point
+   38      lower condition at the first hit point
+   39      loss: records were dropped since the previous written record
+   44:40   number of hit points in the word (1 to 16)
+   47:45   zero
+   57:48   amplitude of the first hit point
+   63:58   phase bits 11:6 (ph >> 6) of the first hit point
+   ======= ============================================================
+
+Records leave on ``trg_rec_data`` with a valid and ready handshake, in the
+order of their words. When the record path is empty the record of word n
+is on the port from edge 10 of word n, with its trigger. The path holds
+up to 257 records, 256 in the FIFO macro and one in the output register.
+While the FIFO is empty a record passes it. While it holds records,
+writes and reads of the macro alternate, so a burst of more than one
+record per two cycles fills it. A record that arrives while 257 are held
+is dropped, adds 1 to REC_DROPPED and sets the loss bit of the next
+record written. Each written record adds 1 to REC_WRITTEN.
+
+4.7 Records and histograms
+--------------------------
+
+A *record* is a measurement over a number of whole windows. The command
+START (CMD register) is accepted in the IDLE and DONE states. It clears
+BIN_UPDATES, TIE_SUM, TIE_COUNT and WINDOWS, and the block then clears
+all 512 histogram bins in a sweep of 128 cycles (state CLEAR) and waits
+(state WAIT) for the first window that begins with a word captured at
+least 160 cycles after the command took effect. The record (state RUN)
+covers that window and the following windows, RECORD_LEN windows in all
+(values below 16 act as 16). The record ends (state DONE) once the
+histogram updates and the spectrum pass of its last window are written.
+The state then stays DONE until the next START.
+
+Every crossing timed in a word of the record adds its TIE to TIE_SUM
+(32 bits, wrapping) and 1 to TIE_COUNT. While HIST_EN is 1 it also adds 1
+to bin
+
+    bin = clamp(64 + (TIE >>> (5 - zoom)), 0, 127)
+
+of its lane's histogram, where zoom is HIST_CFG.ZOOM (values above 5 act
+as 5). A bin holds a 40-bit count that saturates at 2^40 - 1. Updates
+to one bin in consecutive cycles are forwarded, so no count is lost.
+
+4.8 Spectrum
+------------
+
+**Window mean.** For each window w of a record, the mean x[w] is
+trunc(sum / count) over the TIE values of all crossings timed in its
+words, and 0 when there are none. x[w] is 12 bits signed.
+
+**Goertzel bins.** While SPEC_EN is 1, each x[w] updates 64 bins, bin b
+with the coefficient
+
+    c[b] = round(2^16 2 cos(2 pi (2b + 1) / 256))
+
+(18 bits signed, rounded half away from zero). A bin holds two 32-bit
+signed states s1 and s2, both 0 at the start of a record, and each update
+computes
+
+    p  = c[b] s1
+    r  = sign(p) floor((|p| + 2^15) / 2^16)
+    s0 = clamp(x[w] + r - s2, -2^31, 2^31 - 1)
+
+and then s2 = s1, s1 = s0. Each update adds 1 to BIN_UPDATES, so a record
+of W windows ends with 64 W. Unit 0 holds bins 0 to 31 and unit 1 bins 32
+to 63. Each unit updates one bin a cycle, in bin order, so every bin is
+updated exactly once a window.
+
+**Finish.** After the last pass of a record with SPEC_EN at 1, the final
+states are copied into the back frame of the frame memory, and each is
+replaced by the bin power
+
+    t1 = s1 >>> 8,  t2 = s2 >>> 8,  m = (c[b] t1) >>> 16
+    P[b] = clamp(t1 t1 + t2 t2 - m t2, 0, 2^48 - 1)
+
+The floor F is floor(sum of the 56 smallest P / 56). A bin with
+P[b] > RATIO F is periodic jitter: its bit in PJ_BINS is set and P[b]
+adds to PJ. Every other bin adds to RJ. The front and back frames then
+swap, FRAME_VALID is set, and FLOOR, PJ, RJ, PJ_BINS and PJ_COUNT take
+the new values. All of this ends within 600 cycles of the record's end.
+The next record may start while the finish runs.
+
+4.9 Mask arming
+---------------
+
+The command ARM clears ARMED, expands the four bounds from the vertex
+memory as in section 4.5, writes the segment tables and the minimum and
+maximum of each bound, and sets ARMED. No word is tested from the edge
+that executes ARM until ARMED is set again. Arming takes fewer than 2,000
+cycles.
+
+5 Memories
+==========
+
+All nine memories are the kit's SRAM macros, each behind a wrapper
+module of its type. The macros' read-during-write behaviour is never
+relied on.
+
+.. table:: Memories
+
+   ========= ====================== ========== ===== ===================================================== ============
+   Instances Macro                  Words x bits Ports Use                                                  Power for IR
+   ========= ====================== ========== ===== ===================================================== ============
+   4         fakeregfile_128x64     128 x 64   1R1W  TIE histogram of one lane, count in bits 39:0          1.5 mW each
+   2         fakeregfile_64x64      64 x 64    1R1W  Goertzel states {s1, s2} of 32 bins, two banks           1.5 mW each
+   1         fakeram7_128x64        128 x 64   1RW   two 64-bin power frames, front and back                2.0 mW
+   1         fakeram_256x64         256 x 64   1RW   hit record FIFO                                        2.0 mW
+   1         fakeram7_64x28         64 x 28    1RW   four bounds of 16 vertices                             0.5 mW
+   ========= ====================== ========== ===== ===================================================== ============
+
+Each spectrum unit keeps two banks of states (words 0 to 31 and 32 to
+63) and alternates between them by record, so the ended bank can be
+copied while the next record runs. The first two passes of a record read
+no states, since they are 0 and then {x[0], 0}, and the copy of the
+ended bank takes those 64 cycles. The frame memory serves the copy and
+the finish unit first and APB otherwise.

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// sram_1rw_128x64.sv
+// Wrapper of the 128 x 64 single-port SRAM
+// ----------------------------------------------------------------------------
+
+module sram_1rw_128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [6:0]  addr,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// sram_1rw_64x28.sv
+// Wrapper of the 64 x 28 single-port SRAM
+// ----------------------------------------------------------------------------
+
+module sram_1rw_64x28 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [5:0]  addr,
+  input  logic [27:0] write_data,
+  output logic [27:0] read_data
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
