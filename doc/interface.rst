@@ -91,7 +91,7 @@ cleared by the core reset and by CMD.CLEAR.
    0x01C  NCO_FREQ         R/W    0x003C3C3C    23:0 nominal f (4 Gb/s: 0x3C3C3C, 2 Gb/s: 0x1E1E1E)
    0x020  LOOP_GAIN        R/W    0x00000D05    3:0 kp, 12:8 ki
    0x024  HIST_CFG         R/W    3             2:0 ZOOM
-   0x028  RECORD_LEN       R/W    64            15:0 windows a record
+   0x028  RECORD_LEN       R/W    256           15:0 windows a record
    0x02C  RATIO            R/W    100           15:0 periodic jitter ratio to the floor
    0x030  HOLDOFF          R/W    0             15:0 words
    0x034  MASK_CTRL        R/W    7             0 EYE, 1 UPPER, 2 LOWER

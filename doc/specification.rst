@@ -196,8 +196,10 @@ a word with none, and for every invalid word). The loop is
     phi0[n+1] = (phi0[n] + 16 f[n] - ((S[n-7] * 2^12) >>> kp)) mod 2^24
     f[n+1]    = clamp(f[n] - ((S[n-7] * 2^12) >>> ki), 0, 2^24 - 1)
 
-with kp and ki from the LOOP_GAIN register. Through a run of invalid
-words phi0 advances by 16 f with f held and no correction.
+with kp and ki from the LOOP_GAIN register. An invalid word adds no
+correction of its own, so through a gap phi0 advances by 16 f with f
+held once the corrections of the valid words before it, which still
+apply in its first seven words, have passed.
 
 While CDR_EN is 0, phi0[n] = 0 and f[n] = NCO_FREQ for every word, and no
 crossings are timed. A word captured with ``trg_sync`` at 1 while
@@ -341,7 +343,7 @@ updated exactly once a window.
 states are copied into the back frame of the frame memory, and each is
 replaced by the bin power
 
-    t1 = s1 >>> 8,  t2 = s2 >>> 8,  m = (c[b] t1) >>> 16
+    t1 = s1 >>> 4,  t2 = s2 >>> 4,  m = (c[b] t1) >>> 16
     P[b] = clamp(t1 t1 + t2 t2 - m t2, 0, 2^48 - 1)
 
 The floor F is floor(sum of the 56 smallest P / 56). A bin with

@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# __init__.py
+# Reference model package of the trigger engine
+# ----------------------------------------------------------------------------
+
+from .trigger_engine_model import TriggerEngineModel
+
+__all__ = ["TriggerEngineModel"]
