@@ -14,17 +14,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "apb_pclk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "trigger_engine_tb",
+    "files": [
+      "tb/apb_master.sv",
+      "tb/record_monitor.sv",
+      "tb/trigger_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=mask_alone",
+      "+test=cdr_lock",
+      "+test=spectrum",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=reset_trigger",
+      "+test=mask_bounds",
+      "+test=record_burst",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/trigger_engine_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_128x64", "fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/trigger_engine_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/trigger_engine_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

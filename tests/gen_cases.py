@@ -1,0 +1,1372 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py
+# Testbench case files from the reference model
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import TriggerEngineModel  # noqa: E402
+from model.stimulus import NrzStimulus, bin_frequency  # noqa: E402
+
+SEGMENTS = 8
+CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 tests/gen_cases.py"
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+
+ID            = 0x000
+CTRL          = 0x004
+CMD           = 0x008
+STATUS        = 0x00C
+IRQ_STATUS    = 0x010
+IRQ_ENABLE    = 0x014
+THRESHOLD     = 0x018
+NCO_FREQ      = 0x01C
+LOOP_GAIN     = 0x020
+HIST_CFG      = 0x024
+RECORD_LEN    = 0x028
+RATIO         = 0x02C
+HOLDOFF       = 0x030
+MASK_CTRL     = 0x034
+POINTS_TESTED = 0x040
+CROSSINGS     = 0x044
+CROSS_DROPPED = 0x048
+BIN_UPDATES   = 0x04C
+HIT_WORDS     = 0x050
+TRIGGERS      = 0x054
+REC_WRITTEN   = 0x058
+REC_DROPPED   = 0x05C
+TIE_SUM       = 0x060
+TIE_COUNT     = 0x064
+WINDOWS       = 0x068
+NCO_PHASE     = 0x06C
+NCO_FREQ_NOW  = 0x070
+FLOOR_LO      = 0x074
+FLOOR_HI      = 0x078
+PJ_LO         = 0x07C
+PJ_HI         = 0x080
+RJ_LO         = 0x084
+RJ_HI         = 0x088
+PJ_BINS_LO    = 0x08C
+PJ_BINS_HI    = 0x090
+PJ_COUNT      = 0x094
+
+SETTINGS = (CTRL, THRESHOLD, NCO_FREQ, LOOP_GAIN, HIST_CFG, RECORD_LEN, RATIO, HOLDOFF, MASK_CTRL)
+COUNTERS = (POINTS_TESTED, CROSSINGS, CROSS_DROPPED, BIN_UPDATES, HIT_WORDS, TRIGGERS,
+            REC_WRITTEN, REC_DROPPED, TIE_SUM, TIE_COUNT, WINDOWS)
+RESULTS = (FLOOR_LO, FLOOR_HI, PJ_LO, PJ_HI, RJ_LO, RJ_HI, PJ_BINS_LO, PJ_BINS_HI, PJ_COUNT)
+
+# CTRL bits
+MASK_EN  = 0x01
+CDR_EN   = 0x02
+HIST_EN  = 0x04
+SPEC_EN  = 0x08
+REC_EN   = 0x10
+SYNC_NCO = 0x20
+ALL_ON   = MASK_EN | CDR_EN | HIST_EN | SPEC_EN | REC_EN | SYNC_NCO
+
+# CMD bits
+START = 0x1
+ARM   = 0x2
+CLEAR = 0x4
+
+# IRQ bits
+RECORD_DONE = 0x1
+SPEC_DONE   = 0x2
+ARM_DONE    = 0x4
+REC_DROP    = 0x8
+
+# STATUS fields
+STATE_MASK  = 0x07
+STATE_DONE  = 4
+FINISH_BUSY = 0x08
+FRAME_VALID = 0x10
+FRONT       = 0x20
+ARMING      = 0x40
+ARMED       = 0x80
+
+# Regions
+VERTEX_BASE    = 0x0400
+HISTOGRAM_BASE = 0x1000
+FRAME_BASE     = 0x2000
+
+IDENTIFICATION = 0x54524731
+
+# Rates
+FREQUENCY_2G = 0x1E1E1E
+
+# Four UI a word: the phase of idle words stays put, whenever recovery starts
+FREQUENCY_4G25 = 0x400000
+
+
+def vertex_address(bound, index):
+    return VERTEX_BASE + 4 * (16 * bound + index)
+
+
+def histogram_address(lane, bin_index, upper=False):
+    return HISTOGRAM_BASE + 0x400 * lane + 8 * bin_index + (4 if upper else 0)
+
+
+def frame_address(bin_index, upper=False):
+    return FRAME_BASE + 8 * bin_index + (4 if upper else 0)
+
+
+def threshold(thr, hyst):
+    return (thr & 0x3FF) | (hyst << 16)
+
+
+def loop_gain(kp, ki):
+    return kp | (ki << 8)
+
+
+# ----------------------------------------------------------------------------
+# Case file layout
+# ----------------------------------------------------------------------------
+
+KIND_HEADER    = 0x1
+KIND_STIMULUS  = 0x2
+KIND_TRIGGER   = 0x3
+KIND_RECORD    = 0x4
+KIND_OPERATION = 0x5
+KIND_END       = 0xF
+
+# Operations
+WRITE         = 0x0
+WRITE_ERROR   = 0x1
+READ          = 0x2
+READ_ERROR    = 0x3
+READ_EITHER   = 0x4
+WRITE_RESET   = 0x5
+READ_OUTCOME  = 0x6
+POLL_STALL    = 0x7
+POLL          = 0x8
+READ_RETRY    = 0x9
+APB_RESET     = 0xA
+IRQ_LEVEL     = 0xB
+FIGURE        = 0xC
+COUNT_START   = 0xD
+
+# Figures and their read slots
+FIGURE_POINTS     = 0
+FIGURE_DROPPED    = 1
+FIGURE_BIN_UPDATE = 2
+FIGURE_LATENCY    = 3
+FIGURE_LOAD_BEGIN = 4
+FIGURE_LOAD_END   = 5
+
+SLOT_POINTS      = 1
+SLOT_DROPPED     = 2
+SLOT_WINDOWS     = 3
+SLOT_BIN_UPDATES = 4
+
+# Trigger expectation codes
+TRIGGER_HIGH = 1
+TRIGGER_ANY  = 2
+
+# Stimulus flags
+FLAG_RESET_N = 0x1
+FLAG_VALID   = 0x2
+FLAG_SYNC    = 0x4
+FLAG_READY   = 0x8
+
+STEP_LIMIT = 65536
+
+# ----------------------------------------------------------------------------
+# Transfer timing in core cycles
+# ----------------------------------------------------------------------------
+
+# A transfer starts at the first apb_pclk edge after its tag, its setup phase
+# is sampled one apb_pclk cycle later, and the core executes it within 5 clk
+# cycles of that edge. Three timelines, early, middle and late, bound where
+# each operation can execute; results that differ between them are not
+# compared.
+TIMELINES = (0, 1, 2)
+EXECUTE = (10, 16, 24)
+SETUP = (9, 13, 17)
+COMPLETE = (32, 42, 50)
+APB_CYCLE = 8.5
+POLL_LIMIT = 200
+
+
+# ----------------------------------------------------------------------------
+# Signal synthesis
+# ----------------------------------------------------------------------------
+
+class Signal:
+    """PRBS7 NRZ words of the model's stimulus, restartable at a word."""
+
+    def __init__(self, rate, **settings):
+        self.settings = dict(bit_rate=rate * 1e9, noise=1.5, rise_sigma=0.3, **settings)
+        self.source = NrzStimulus(**self.settings)
+
+    def restart(self, **changes):
+        """Start again with an edge on point 0 of the next word."""
+        self.settings.update(changes)
+        self.source = NrzStimulus(**self.settings)
+
+    def word(self):
+        return self.source.word()
+
+    def skip(self):
+        """A lost word: signal time passes."""
+        self.source.word()
+
+    def step_phase(self, delta):
+        self.source.step_phase(delta)
+
+
+def glitch(samples, kind):
+    """Put one out-of-mask sample into a word; None when the word has no room."""
+    result = list(samples)
+    if kind == "upper":
+        index = max(range(8), key=lambda i: result[i])
+        if result[index] < 200:
+            return None
+        result[index] = 470
+    elif kind == "lower":
+        index = min(range(8), key=lambda i: result[i])
+        if result[index] > -200:
+            return None
+        result[index] = -470
+    else:
+        middle = [i for i in range(1, 7) if min(result[i - 1:i + 2]) > 200 or max(result[i - 1:i + 2]) < -200]
+        if not middle:
+            return None
+        result[middle[0]] = 0
+    return result
+
+
+def pack(samples):
+    word = 0
+    for i, x in enumerate(samples):
+        word |= (x & 0x3FF) << (10 * i)
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Scenario
+# ----------------------------------------------------------------------------
+
+class Operation:
+
+    def __init__(self, code, tag, addr=0, data=0, expect=0, mask=0xFFFFFFFF, slot=0,
+                 model=True, retries=POLL_LIMIT, reset=None, hold=0, length=0, harmless=False):
+        self.code = code
+        self.tag = tag
+        self.addr = addr
+        self.data = data
+        self.expect = expect
+        self.mask = mask
+        self.slot = slot
+        self.model = model
+        self.retries = retries
+        self.reset = reset
+        self.hold = hold
+        self.length = length
+        self.harmless = harmless
+        self.timed = False
+
+
+class Scenario:
+    """Per-cycle stimulus and tagged APB operations of one run."""
+
+    def __init__(self, name):
+        self.name = name
+        self.steps = []
+        self.operations = []
+        self.checks = []
+        self.reset(12)
+        self.idle(70)
+
+    @property
+    def cursor(self):
+        return len(self.steps)
+
+    # Stimulus
+    def add(self, samples=None, valid=True, sync=False, ready=True, reset_n=True):
+        flags = ((FLAG_RESET_N if reset_n else 0) | (FLAG_VALID if valid else 0)
+                 | (FLAG_SYNC if sync else 0) | (FLAG_READY if ready else 0))
+        self.steps.append((flags, tuple(samples) if samples is not None and valid else None))
+
+    def idle(self, count, ready=True, sync_first=False):
+        for i in range(count):
+            self.add(valid=False, ready=ready, sync=sync_first and i == 0)
+
+    def reset(self, count, ready=True):
+        for _ in range(count):
+            self.add(valid=False, ready=ready, reset_n=False)
+
+    def constant(self, count, samples, ready=True):
+        for _ in range(count):
+            self.add(samples, ready=ready)
+
+    def traffic(self, wave, count, sync_first=False, ready=None, glitch_every=0,
+                glitch_kind="upper", glitch_phase=0, invalid_every=0, invalid_phase=0):
+        """count words of wave; returns the steps of the words that carry a glitch."""
+        hits = []
+        for i in range(count):
+            ready_now = True if ready is None else bool(ready(self.cursor))
+            if invalid_every and i % invalid_every == invalid_phase:
+                wave.skip()
+                self.add(valid=False, ready=ready_now, sync=sync_first and i == 0)
+                continue
+            samples = wave.word()
+            if glitch_every and i % glitch_every == glitch_phase:
+                changed = glitch(samples, glitch_kind)
+                if changed is not None:
+                    samples = changed
+                    hits.append(self.cursor)
+            self.add(samples, ready=ready_now, sync=sync_first and i == 0)
+        return hits
+
+    # Operations
+    def operation(self, code, at=None, **fields):
+        operation = Operation(code, self.cursor if at is None else at, **fields)
+        operation.timed = at is not None
+        self.operations.append(operation)
+        return operation
+
+    def write(self, addr, data, at=None, **fields):
+        return self.operation(WRITE, at, addr=addr, data=data, **fields)
+
+    def write_error(self, addr, data, at=None, **fields):
+        return self.operation(WRITE_ERROR, at, addr=addr, data=data, **fields)
+
+    def read(self, addr, at=None, **fields):
+        return self.operation(READ, at, addr=addr, **fields)
+
+    def read_error(self, addr, at=None, **fields):
+        return self.operation(READ_ERROR, at, addr=addr, **fields)
+
+    def irq(self, at=None, wait=8):
+        return self.operation(IRQ_LEVEL, at, data=wait)
+
+    def figure(self, figure, at=None):
+        return self.operation(FIGURE, at, data=figure)
+
+    def poll_stall(self, addr, expect, mask, at=None):
+        return self.operation(POLL_STALL, at, addr=addr, expect=expect, mask=mask)
+
+    def poll(self, addr, expect, mask, at=None):
+        return self.operation(POLL, at, addr=addr, expect=expect, mask=mask)
+
+    def check(self, message, function):
+        self.checks.append((message, function))
+
+    def value(self, outcome, operation):
+        return outcome.reads.get(self.operations.index(operation), 0)
+
+    # Common sequences
+    def configure(self, settings, at=None):
+        for addr, data in settings:
+            self.write(addr, data, at=at)
+
+    def latest_end(self):
+        end = 0
+        for operation in self.operations:
+            start = max(operation.tag, end)
+            if operation.code in (FIGURE, COUNT_START):
+                end = start
+            elif operation.code == IRQ_LEVEL:
+                end = start + int((operation.data + 2) * APB_CYCLE)
+            elif operation.code == APB_RESET:
+                end = start + int((operation.hold + operation.length + 5) * APB_CYCLE)
+            elif operation.code in (POLL, READ_RETRY):
+                end = start + EXECUTE[2] + COMPLETE[2] + 200
+            else:
+                end = start + EXECUTE[2] + COMPLETE[2]
+        return end
+
+    def write_bound(self, bound, vertices):
+        for index, (phase, amplitude) in enumerate(vertices):
+            last = 1 if index == len(vertices) - 1 else 0
+            word = (phase & 0xFFF) | ((amplitude & 0xFFF) << 12) | (last << 24)
+            self.write(vertex_address(bound, index), word)
+
+    def barrier(self):
+        """Stall the stimulus until every operation given so far has ended."""
+        self.poll_stall(ID, IDENTIFICATION, 0xFFFFFFFF)
+
+    def arm(self):
+        """ARM, and stall the stimulus until the mask reads ARMED."""
+        self.write(CMD, ARM)
+        self.poll_stall(STATUS, ARMED, ARMED | ARMING)
+        self.idle(4)
+
+
+# ----------------------------------------------------------------------------
+# Model runs
+# ----------------------------------------------------------------------------
+
+ZERO_WORD = [0] * 8
+
+
+class Outcome:
+
+    def __init__(self, steps):
+        self.trigger = bytearray(steps)
+        self.records = []
+        self.reads = {}
+        self.irq = {}
+        self.settings_writes = []
+        self.problems = []
+
+
+def simulate(scenario, timeline):
+    """Run the model over one timeline of the operations."""
+    model = TriggerEngineModel(segments=SEGMENTS)
+    steps = scenario.steps
+    operations = scenario.operations
+    outcome = Outcome(len(steps))
+    forced_low = set()
+    injected = {}
+    output = {"valid": 0, "data": 0}
+    schedule = {"index": 0, "start": 0, "due": 0, "attempts": 0}
+
+    def clock(reset_n, samples, valid, sync, ready):
+        result = model.cycle(reset_n, list(samples) if samples is not None else ZERO_WORD,
+                             valid, sync, ready)
+        if ready and output["valid"]:
+            outcome.records.append(output["data"])
+        output["valid"] = result["trg_rec_valid"]
+        output["data"] = result["trg_rec_data"]
+        return result["trg_out"]
+
+    def idle_clock(step):
+        if clock(1, None, 0, 0, 1):
+            outcome.problems.append("trigger during a stall at step %d" % step)
+
+    def perform(index, step, stalled=False):
+        """Execute one operation in the model; False asks for a retry."""
+        operation = operations[index]
+        code = operation.code
+        if code == IRQ_LEVEL:
+            outcome.irq[index] = model.state()["irq"]
+            return True
+        if code in (FIGURE, COUNT_START, APB_RESET, WRITE_RESET) or not operation.model:
+            return True
+        write = code in (WRITE, WRITE_ERROR)
+        if code == WRITE and operation.addr in SETTINGS and not operation.harmless:
+            outcome.settings_writes.append((index, min(step, len(steps) - 1), stalled))
+        rdata, error = model.apb(operation.addr, 1 if write else 0, operation.data if write else 0)
+        if code in (POLL, POLL_STALL):
+            return not error and (rdata & operation.mask) == (operation.expect & operation.mask)
+        if code == READ_RETRY and error:
+            return False
+        outcome.reads[index] = rdata
+        wanted = 1 if code in (WRITE_ERROR, READ_ERROR) else 0
+        if code != READ_EITHER and error != wanted:
+            outcome.problems.append("model gives error %d for operation %d (address %04x) at step %d"
+                                    % (error, index, operation.addr, step))
+        return True
+
+    def begin(index, earliest):
+        schedule["index"] = index
+        schedule["attempts"] = 0
+        if index >= len(operations):
+            return
+        operation = operations[index]
+        start = max(operation.tag, earliest)
+        if operation.timed and start > operation.tag:
+            outcome.problems.append("operation %d starts %d cycles after its tag in timeline %d"
+                                    % (index, start - operation.tag, timeline))
+        schedule["start"] = start
+        schedule["due"] = start + delay(operation, timeline)
+        if operation.code == WRITE_RESET and operation.reset:
+            offset, length = operation.reset
+            setup = start + SETUP[timeline]
+            injected[index] = set(range(setup + offset + 1, setup + offset + length + 1))
+            forced_low.update(injected[index])
+
+    next_stall = [None] * (len(operations) + 1)
+    for i in range(len(operations) - 1, -1, -1):
+        next_stall[i] = i if operations[i].code == POLL_STALL else next_stall[i + 1]
+
+    def operations_at(step):
+        # Stall: the operations up to the poll run while the stimulus waits
+        while next_stall[schedule["index"]] is not None \
+                and operations[next_stall[schedule["index"]]].tag <= step:
+            stall = next_stall[schedule["index"]]
+            index = schedule["index"]
+            while index <= stall:
+                operation = operations[index]
+                if operation.code == WRITE_RESET and operation.reset:
+                    forced_low.difference_update(injected.pop(index, set()))
+                    offset, length = operation.reset
+                    for _ in range(SETUP[timeline] + offset):
+                        idle_clock(step)
+                    for _ in range(length):
+                        clock(0, None, 0, 0, 1)
+                polls = 0
+                while not perform(index, step, stalled=True):
+                    for _ in range(EXECUTE[timeline] + COMPLETE[timeline]):
+                        idle_clock(step)
+                    polls += 1
+                    if polls > operations[index].retries:
+                        outcome.problems.append("poll %d at step %d never ends" % (index, step))
+                        break
+                if index < stall:
+                    for _ in range(COMPLETE[timeline]):
+                        idle_clock(step)
+                index += 1
+            begin(index, step)
+
+        # Operations that execute at this edge
+        while schedule["index"] < len(operations) and schedule["due"] <= step \
+                and schedule["index"] != next_stall[schedule["index"]]:
+            index = schedule["index"]
+            operation = operations[index]
+            if perform(index, step):
+                begin(index + 1, finish(operation, step, schedule["start"], timeline))
+                continue
+            schedule["attempts"] += 1
+            if schedule["attempts"] > operation.retries:
+                outcome.problems.append("operation %d never succeeds" % index)
+                begin(index + 1, step)
+            else:
+                schedule["due"] = step + EXECUTE[timeline] + COMPLETE[timeline]
+            break
+
+    begin(0, 0)
+    for step in range(len(steps)):
+        operations_at(step)
+        flags, samples = steps[step]
+        reset_n = 1 if flags & FLAG_RESET_N and step not in forced_low else 0
+        outcome.trigger[step] = clock(reset_n, samples, 1 if flags & FLAG_VALID else 0,
+                                      1 if flags & FLAG_SYNC else 0, 1 if flags & FLAG_READY else 0)
+
+    # The bench keeps clocking idle words until the operations end
+    step = len(steps)
+    while schedule["index"] < len(operations) and step < len(steps) + 60000:
+        operations_at(step)
+        if clock(1, None, 0, 0, 1):
+            outcome.problems.append("trigger after the stimulus at step %d" % step)
+        step += 1
+    if schedule["index"] < len(operations):
+        outcome.problems.append("operations from %d on never executed" % schedule["index"])
+
+    # No valid word from 12 before to 16 after a settings write; a stall
+    # always leaves more than 16 idle cycles after the writes it holds
+    for index, executed, stalled in outcome.settings_writes:
+        after = executed if stalled else executed + 17
+        near = [k for k in range(max(0, executed - 12), min(len(steps), after))
+                if steps[k][0] & FLAG_VALID]
+        if near:
+            outcome.problems.append("valid words near settings write %d at step %d in timeline %d"
+                                    % (index, executed, timeline))
+    outcome.model = model
+    return outcome
+
+
+def delay(operation, timeline):
+    """Core cycles from an operation's start to its execution."""
+    if operation.code in (FIGURE, COUNT_START, APB_RESET, WRITE_RESET):
+        return 0
+    if operation.code == IRQ_LEVEL:
+        return int((operation.data + 1) * APB_CYCLE)
+    return EXECUTE[timeline]
+
+
+def finish(operation, step, start, timeline):
+    """Core cycle at which the bench can start the next operation."""
+    code = operation.code
+    if code in (FIGURE, COUNT_START):
+        return start
+    if code == IRQ_LEVEL:
+        return step + 9
+    if code == APB_RESET:
+        return start + int((operation.hold + operation.length + 5) * APB_CYCLE)
+    if code == WRITE_RESET:
+        length = operation.reset[1] if operation.reset else 0
+        return start + EXECUTE[timeline] + COMPLETE[timeline] + length
+    return step + COMPLETE[timeline]
+
+
+# ----------------------------------------------------------------------------
+# Case file
+# ----------------------------------------------------------------------------
+
+def merge(scenario, outcomes):
+    """Expected values that hold in every timeline."""
+    first = outcomes[0]
+    problems = list(first.problems)
+    for other in outcomes[1:]:
+        problems.extend(p for p in other.problems if p not in problems)
+        if other.records != first.records:
+            count = min(len(other.records), len(first.records))
+            where = next((i for i in range(count) if other.records[i] != first.records[i]), count)
+            problems.append("records differ between timelines from record %d (%d and %d records)"
+                            % (where, len(first.records), len(other.records)))
+
+    trigger = {}
+    for step in range(len(scenario.steps)):
+        values = {outcome.trigger[step] for outcome in outcomes}
+        if step < 8 or len(values) > 1:
+            trigger[step] = TRIGGER_ANY
+        elif 1 in values:
+            trigger[step] = TRIGGER_HIGH
+
+    expected = {}
+    for index, operation in enumerate(scenario.operations):
+        if index in first.reads:
+            value = first.reads[index]
+            mask = operation.mask
+            for other in outcomes[1:]:
+                mask &= ~(other.reads.get(index, value) ^ value)
+            if mask != operation.mask:
+                problems.append("operation %d (address %04x) differs between timelines, compared under mask %08x"
+                                % (index, operation.addr, mask))
+            expected[index] = (value, mask)
+        if index in first.irq:
+            levels = {outcome.irq.get(index) for outcome in outcomes}
+            if len(levels) > 1:
+                problems.append("interrupt level of operation %d differs between timelines" % index)
+            expected[index] = (first.irq[index], 1)
+    return trigger, expected, problems
+
+
+def line(kind, payload):
+    return "%x" % ((payload << 4) | kind)
+
+
+def write_case(scenario, trigger, expected, records, cycles):
+    steps = scenario.steps
+    if len(steps) >= STEP_LIMIT:
+        raise ValueError("%s: %d steps exceed the bench's %d" % (scenario.name, len(steps), STEP_LIMIT))
+    edge_limit = 2 * cycles + 5000
+    lines = ["// Generated by %s from the reference model; do not edit" % COMMAND,
+             line(KIND_HEADER, len(steps) | (edge_limit << 24))]
+
+    # Stimulus segments
+    previous = None
+    count = 0
+    for flags, samples in steps + [(None, None)]:
+        key = (flags, pack(samples) if samples is not None else 0)
+        if key == previous and count < 0xFFFFF:
+            count += 1
+            continue
+        if previous is not None:
+            lines.append(line(KIND_STIMULUS, previous[0] | (count << 4) | (previous[1] << 24)))
+        previous = key
+        count = 1
+
+    # Trigger expectations
+    for step, code in sorted(trigger.items()):
+        lines.append(line(KIND_TRIGGER, code | (step << 4)))
+
+    # Records
+    for record in records:
+        lines.append(line(KIND_RECORD, record))
+
+    # Operations
+    for index, operation in enumerate(scenario.operations):
+        expect = operation.expect
+        mask = operation.mask
+        data = operation.data
+        if index in expected:
+            expect, mask = expected[index]
+        if operation.code in (POLL, POLL_STALL, READ_RETRY):
+            data = operation.retries
+        if operation.code == WRITE_RESET:
+            offset, length = operation.reset if operation.reset else (0, 0)
+            expect = (length << 16) | offset
+        if operation.code == APB_RESET:
+            data = operation.hold
+            expect = operation.length
+        payload = (operation.code | (operation.slot << 4) | (operation.tag << 8)
+                   | (operation.addr << 32) | ((data & 0xFFFFFFFF) << 48)
+                   | ((expect & 0xFFFFFFFF) << 80) | ((mask & 0xFFFFFFFF) << 112))
+        lines.append(line(KIND_OPERATION, payload))
+
+    lines.append(line(KIND_END, 0))
+    path = os.path.join(CASE_FOLDER, scenario.name + ".hex")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+# ----------------------------------------------------------------------------
+# Masks
+# ----------------------------------------------------------------------------
+
+EYE_TOP    = [(0, 0), (600, 0), (1300, 110), (2800, 110), (3500, 0), (4095, 0)]
+EYE_BOTTOM = [(0, 0), (600, 0), (1300, -110), (2800, -110), (3500, 0), (4095, 0)]
+UPPER_BAND = [(0, 420)]
+LOWER_BAND = [(0, -420)]
+
+# Slopes of up to 4,000 per segment, vertices on and off the breakpoints
+STEEP_TOP    = [(100, -50), (700, 420), (1900, 130), (2300, 480), (3000, 60), (3900, -90)]
+STEEP_BOTTOM = [(0, 60), (512, -470), (1024, -40), (1536, -480), (2048, -150), (2560, -480),
+                (3072, -20), (3584, -430), (4095, 80)]
+STEEP_UPPER  = [(0, 2047), (512, 250), (1024, 2000), (1536, 230), (2048, 1500), (2560, 260),
+                (3072, -2048), (3584, 270), (4095, 2047)]
+STEEP_LOWER  = [(0, -2048), (512, -260), (1024, -1990), (1536, -240), (2048, 2047), (2560, -250),
+                (3072, -1700), (3584, -265), (4095, -2048)]
+
+# Midpoints of these words overshoot the 10-bit range before saturation
+SATURATING = ([-512, 511, 511, -512, -512, 511, 511, -512],
+              [511, -512, -512, 511, 511, -512, -512, 511],
+              [0, 511, 511, 0, -512, -512, -512, 0])
+
+
+def eye_mask(s):
+    s.write_bound(0, EYE_TOP)
+    s.write_bound(1, EYE_BOTTOM)
+    s.write_bound(2, UPPER_BAND)
+    s.write_bound(3, LOWER_BAND)
+
+
+def record_tag(s, sync_step, earliest=None):
+    """A START tag whose record start is far from a window edge in every timeline."""
+    tag = s.cursor if earliest is None else earliest
+    middle = tag + EXECUTE[1] + 1 + 160
+    return tag + (16 - (middle - sync_step)) % 32
+
+
+def record_steps(tag, sync_step, windows):
+    """First and last step of a record started by a START at tag."""
+    middle = tag + EXECUTE[1] + 1 + 160
+    first = sync_step + 32 * math.ceil((middle - sync_step) / 32)
+    return first, first + 32 * max(windows, 16) - 1
+
+
+def wait_record(s, spectrum=True):
+    """Stall until the record is DONE and, with the spectrum, finished."""
+    if spectrum:
+        s.poll_stall(STATUS, STATE_DONE | FRAME_VALID, STATE_MASK | FINISH_BUSY | FRAME_VALID)
+    else:
+        s.poll_stall(STATUS, STATE_DONE, STATE_MASK)
+    s.idle(4)
+
+
+def read_all(s, addresses, **fields):
+    for addr in addresses:
+        s.read(addr, **fields)
+
+
+def check_irq(s):
+    """apb_irq once the interrupt synchronizer has settled."""
+    s.irq(wait=8)
+
+
+def ready_pattern(duty, period=16):
+    return lambda step: (step * 5) % period < duty
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def run_workload():
+    """Full load at 4 Gb/s: every unit on, and the figures."""
+    s = Scenario("workload")
+    wave = Signal(4.0, seed=11)
+    eye_mask(s)
+    s.configure([(THRESHOLD, threshold(0, 40)), (RECORD_LEN, 56), (IRQ_ENABLE, 0xF),
+                 (CTRL, ALL_ON), (CMD, CLEAR)])
+    s.operation(COUNT_START)
+    s.arm()
+
+    # Load
+    sync_step = s.cursor
+    wave.restart()
+    s.figure(FIGURE_LOAD_BEGIN)
+    s.write(CMD, START, at=record_tag(s, sync_step, s.cursor + 40))
+    s.traffic(wave, 2100, sync_first=True, glitch_every=41, glitch_phase=20)
+    s.figure(FIGURE_LOAD_END)
+    s.idle(20)
+    wait_record(s)
+
+    # Counters and figures
+    s.read(POINTS_TESTED, slot=SLOT_POINTS)
+    s.read(CROSS_DROPPED, slot=SLOT_DROPPED)
+    s.read(WINDOWS, slot=SLOT_WINDOWS)
+    s.read(BIN_UPDATES, slot=SLOT_BIN_UPDATES)
+    for figure in (FIGURE_POINTS, FIGURE_DROPPED, FIGURE_BIN_UPDATE, FIGURE_LATENCY):
+        s.figure(figure)
+    read_all(s, (CROSSINGS, HIT_WORDS, TRIGGERS, REC_WRITTEN, REC_DROPPED, TIE_SUM, TIE_COUNT,
+                 NCO_FREQ_NOW, STATUS, IRQ_STATUS) + RESULTS)
+    for lane in range(4):
+        for k in (63, 64):
+            s.read(histogram_address(lane, k))
+    for b in (0, 63):
+        s.read(frame_address(b))
+        s.read(frame_address(b, upper=True))
+
+    # Interrupts
+    check_irq(s)
+    s.write(IRQ_STATUS, 0xF)
+    check_irq(s)
+    s.check("about 50 triggers", lambda o: 40 <= sum(o.trigger) <= 60)
+    return s
+
+
+def run_idle():
+    """Clocks running and valid low, in the workload's configuration."""
+    s = Scenario("idle")
+    eye_mask(s)
+    s.configure([(THRESHOLD, threshold(0, 40)), (RECORD_LEN, 40), (IRQ_ENABLE, RECORD_DONE),
+                 (CTRL, ALL_ON)])
+    s.arm()
+    sync_step = s.cursor
+    s.figure(FIGURE_LOAD_BEGIN)
+    s.write(CMD, START, at=record_tag(s, sync_step, s.cursor + 20))
+    s.idle(1, sync_first=True)
+    s.idle(1700)
+    s.figure(FIGURE_LOAD_END)
+    s.idle(20)
+    wait_record(s)
+    read_all(s, COUNTERS + (STATUS, IRQ_STATUS, NCO_FREQ_NOW) + RESULTS)
+    s.read(frame_address(5))
+    s.read(histogram_address(2, 64))
+    check_irq(s)
+    return s
+
+
+def run_mask_alone():
+    """Mask test and clock recovery alone on a 2 Gb/s pattern."""
+    s = Scenario("mask_alone")
+    wave = Signal(2.0, seed=23)
+    eye_mask(s)
+    s.configure([(THRESHOLD, threshold(-8, 120)), (NCO_FREQ, FREQUENCY_2G),
+                 (CTRL, MASK_EN | CDR_EN | SYNC_NCO)])
+    s.arm()
+    wave.restart()
+    s.figure(FIGURE_LOAD_BEGIN)
+    s.traffic(wave, 2600, sync_first=True, invalid_every=500, invalid_phase=250)
+    s.figure(FIGURE_LOAD_END)
+    s.idle(40)
+    read_all(s, (POINTS_TESTED, CROSSINGS, CROSS_DROPPED, HIT_WORDS, TRIGGERS, REC_WRITTEN,
+                 BIN_UPDATES, TIE_COUNT, NCO_FREQ_NOW, STATUS, CTRL))
+    s.check("no trigger on a passing mask", lambda o: sum(o.trigger) == 0)
+    return s
+
+
+def run_cdr_lock():
+    """Phase steps and a rate offset at 4 Gb/s, with lost words."""
+    s = Scenario("cdr_lock")
+    wave = Signal(4.0, seed=41, rate_ppm=200.0)
+    eye_mask(s)
+    s.configure([(THRESHOLD, threshold(0, 40)), (RECORD_LEN, 16), (HIST_CFG, 0),
+                 (CTRL, MASK_EN | CDR_EN | HIST_EN | SYNC_NCO)])
+    s.arm()
+    sync_step = s.cursor
+    wave.restart()
+    s.traffic(wave, 400, sync_first=True, invalid_every=500, invalid_phase=100)
+    wave.step_phase(0.1)
+    s.traffic(wave, 400, invalid_every=500, invalid_phase=200)
+    wave.step_phase(-0.1)
+    s.traffic(wave, 350, invalid_every=500, invalid_phase=300)
+    s.write(CMD, START, at=record_tag(s, sync_step))
+    s.traffic(wave, 900, invalid_every=500, invalid_phase=50)
+    s.idle(40)
+    wait_record(s, spectrum=False)
+    read_all(s, (TIE_SUM, TIE_COUNT, CROSSINGS, CROSS_DROPPED, POINTS_TESTED, HIT_WORDS,
+                 NCO_FREQ_NOW, WINDOWS, BIN_UPDATES, PJ_COUNT, FLOOR_LO, STATUS, IRQ_STATUS))
+    for k in range(60, 68):
+        s.read(histogram_address(0, k))
+    for k in (0, 63, 64, 127):
+        s.read(histogram_address(1, k, upper=True))
+        s.read(histogram_address(3, k))
+    s.check("no trigger on a passing mask", lambda o: sum(o.trigger) == 0)
+    s.check("histogram peak in bins 63 and 64", peak_in_centre)
+    s.check("mean TIE of the record near zero", mean_tie_small)
+    return s
+
+
+def peak_in_centre(outcome):
+    counts = outcome.model.jitter_unit.histograms[0]
+    peak = max(range(128), key=lambda k: counts[k])
+    return peak in (63, 64)
+
+
+def mean_tie_small(outcome):
+    counters = outcome.model.counters
+    tie_sum = counters.tie_sum - (1 << 32) if counters.tie_sum >= 1 << 31 else counters.tie_sum
+    return counters.tie_count > 0 and abs(tie_sum / counters.tie_count) < 4
+
+
+def run_spectrum():
+    """Periodic jitter: one tone, then eight tones, at a ratio of 100."""
+    s = Scenario("spectrum")
+    tone_bins = (8, 15, 22, 29, 36, 43, 50, 57)
+    one_tone = tones([10], 0.05)
+    eight_tones = tones(tone_bins, 0.032)
+    wave = Signal(4.0, seed=53, tones=one_tone)
+    s.configure([(THRESHOLD, threshold(-10, 30)), (LOOP_GAIN, loop_gain(8, 19)), (HIST_CFG, 7),
+                 (RECORD_LEN, 32), (IRQ_ENABLE, SPEC_DONE),
+                 (CTRL, CDR_EN | SPEC_EN | SYNC_NCO)])
+    s.barrier()
+
+    # One tone
+    sync_step = s.cursor
+    tag = record_tag(s, sync_step, s.cursor + 40)
+    s.write(CMD, START, at=tag)
+    first, last = record_steps(tag, sync_step, 32)
+    s.traffic(wave, last + 1 - s.cursor, sync_first=True)
+    s.traffic(wave, 100)
+    s.write(RECORD_LEN, 128, harmless=True)
+    s.traffic(wave, 60)
+
+    # Eight tones, back to back; trg_sync restarts the oscillator with the pattern
+    sync_step = s.cursor
+    wave.restart(tones=eight_tones)
+    tag = record_tag(s, sync_step, last + 300)
+    s.write(CMD, START, at=tag)
+    s.poll(STATUS, FRAME_VALID, FRAME_VALID | FINISH_BUSY)
+    read_all(s, (FLOOR_LO, FLOOR_HI, PJ_LO, PJ_HI, RJ_LO, RJ_HI))
+    one_tone_bins = s.read(PJ_BINS_LO)
+    read_all(s, (PJ_BINS_HI, PJ_COUNT))
+    s.read(frame_address(10))
+    s.read(frame_address(10, upper=True))
+    s.read(STATUS, mask=STATE_MASK | FRAME_VALID | FINISH_BUSY | FRONT)
+    first, last = record_steps(tag, sync_step, 128)
+    s.traffic(wave, last + 1 - s.cursor, sync_first=True)
+    s.idle(40)
+    wait_record(s)
+    read_all(s, (STATUS, WINDOWS, BIN_UPDATES, TIE_COUNT) + RESULTS)
+    for b in (4, 5, 12, 60):
+        s.read(frame_address(b))
+        s.read(frame_address(b, upper=True))
+    for lane in range(4):
+        s.read(histogram_address(lane, 64))
+    check_irq(s)
+    s.check("one tone counted as periodic jitter", lambda o: s.value(o, one_tone_bins) >> 10 & 1)
+    s.check("eight tones counted as periodic jitter",
+            lambda o: all(o.model.jitter_unit.periodic_bins >> b & 1 for b in tone_bins))
+    return s
+
+
+def tones(bins, amplitude):
+    """Edge jitter at Goertzel bin frequencies, raised against the window mean's loss.
+
+    Schroeder phases keep the peak of the sum low.
+    """
+    result = []
+    for i, b in enumerate(bins):
+        x = math.pi * (2 * b + 1) / 256
+        result.append((amplitude * x / math.sin(x), bin_frequency(b), math.pi * i * i / len(bins)))
+    return tuple(result)
+
+
+def run_apb_reset():
+    """APB reset alone in mid-traffic, two records back to back."""
+    s = Scenario("apb_reset")
+    wave = Signal(4.0, seed=61)
+    s.configure([(THRESHOLD, threshold(25, 60)), (RECORD_LEN, 24), (HIST_CFG, 1), (RATIO, 3),
+                 (IRQ_ENABLE, RECORD_DONE), (CTRL, CDR_EN | HIST_EN | SPEC_EN | SYNC_NCO)])
+    s.barrier()
+    sync_step = s.cursor
+    wave.restart()
+
+    # First record, with a window cut short by a trg_sync that keeps the oscillator
+    s.write(CTRL, CDR_EN | HIST_EN | SPEC_EN, at=s.cursor + 10, harmless=True)
+    tag = record_tag(s, sync_step, s.cursor + 100)
+    s.write(CMD, START, at=tag)
+    first, _ = record_steps(tag, sync_step, 24)
+    s.traffic(wave, 1, sync_first=True)
+    s.traffic(wave, first + 6 * 32 + 20 - s.cursor)
+    resync = s.cursor
+    s.traffic(wave, 1, sync_first=True)
+    last = resync + 17 * 32 - 1
+    s.traffic(wave, last + 1 - s.cursor)
+    done = last + 70
+
+    # Second record while the first one finishes
+    s.write(HIST_CFG, 4, at=done + 40, harmless=True)
+    tag = record_tag(s, resync, done + 200)
+    s.write(CMD, START, at=tag)
+    s.poll(STATUS, FRAME_VALID, FRAME_VALID | FINISH_BUSY)
+    read_all(s, (FLOOR_LO, PJ_BINS_LO, PJ_COUNT))
+    s.read(frame_address(0))
+    first, last = record_steps(tag, resync, 24)
+    s.traffic(wave, last - 20 - s.cursor)
+
+    # Histogram read from the first cycle after the record ends
+    s.operation(READ_RETRY, addr=histogram_address(0, 64))
+    s.operation(APB_RESET, addr=frame_address(7), hold=2, length=6)
+    s.read(RECORD_LEN)
+    check_irq(s)
+    s.write(IRQ_STATUS, RECORD_DONE)
+    check_irq(s)
+    s.traffic(wave, 400)
+    s.idle(20)
+    wait_record(s)
+
+    # Results of the second record and all four histograms
+    read_all(s, (STATUS, WINDOWS, BIN_UPDATES, TIE_SUM, TIE_COUNT, IRQ_STATUS, POINTS_TESTED,
+                 CROSSINGS) + RESULTS)
+    for b in (0, 33):
+        s.read(frame_address(b))
+        s.read(frame_address(b, upper=True))
+    for lane in range(4):
+        for k in (0, 64, 127):
+            s.read(histogram_address(lane, k))
+            s.read(histogram_address(lane, k, upper=True))
+    return s
+
+
+def run_core_reset():
+    """Core reset alone: inside writes, in mid-traffic, and the first access after it."""
+    s = Scenario("core_reset")
+    word = [100, 220, 300, 250, 120, -40, -180, -280]
+    old_vertex = 0x0ABC123
+    new_vertex = 0x0123ABC
+    eye_mask(s)
+    s.write(vertex_address(1, 9), old_vertex)
+    s.write(CTRL, CDR_EN | SYNC_NCO)
+    s.barrier()
+
+    # Control writes under reset pulses of 3, 8 and 40 cycles: the reset clears them
+    for length in (3, 8, 40):
+        for phase in (0, 2, 4, 7, 11, 17, 26, 38):
+            s.operation(WRITE_RESET, addr=CTRL, data=MASK_EN | CDR_EN | HIST_EN, reset=(phase, length))
+            s.constant(70 + phase + length, word)
+            s.read(CTRL)
+            s.barrier()
+        for phase in (1, 9, 30):
+            s.operation(WRITE_RESET, addr=CMD, data=ARM, reset=(phase, length))
+            s.constant(70 + phase + length, word)
+            s.read(STATUS)
+            s.read(IRQ_STATUS)
+            s.barrier()
+
+    # Memory writes: the word is old or new
+    for length, phase in ((3, 0), (3, 11), (8, 4), (8, 26), (40, 2), (40, 17)):
+        s.operation(WRITE_RESET, addr=vertex_address(1, 9), data=new_vertex, reset=(phase, length))
+        s.constant(70 + phase + length, word)
+        s.operation(READ_OUTCOME, addr=vertex_address(1, 9), data=new_vertex)
+        s.write(vertex_address(1, 9), old_vertex)
+        s.barrier()
+
+    # Resets from rst_n alone, and the first access after each
+    for length, refused in ((3, False), (8, False), (40, True), (40, False)):
+        s.constant(20, word)
+        start = s.cursor
+        if refused:
+            s.read_error(ID, at=start + 15)
+        for _ in range(length):
+            s.add(word, reset_n=False)
+        if refused:
+            s.constant(40, word)
+        else:
+            s.operation(READ_EITHER, at=start + length + 3, addr=ID, expect=IDENTIFICATION, model=False)
+            s.constant(4, word)
+        s.read(ID)
+        s.read(CTRL)
+        s.constant(100, word)
+        s.barrier()
+    s.idle(20)
+    read_all(s, (STATUS, POINTS_TESTED, CROSSINGS, IRQ_STATUS, NCO_FREQ_NOW, vertex_address(1, 9)))
+    return s
+
+
+def run_reset_trigger():
+    """Core reset just before a trigger, then full load after a reset."""
+    s = Scenario("reset_trigger")
+    wave = Signal(2.0, seed=71)
+    mask_alone = [(THRESHOLD, threshold(0, 40)), (NCO_FREQ, FREQUENCY_2G), (HOLDOFF, 2),
+                  (CTRL, MASK_EN | CDR_EN | REC_EN | SYNC_NCO)]
+    eye_mask(s)
+
+    # rst_n falls 1 to 6 cycles before a hit word's trigger
+    for lead in (1, 2, 3, 4, 6):
+        s.configure(mask_alone)
+        s.arm()
+        wave.restart()
+        hits = s.traffic(wave, 130, sync_first=True, glitch_every=29, glitch_phase=7,
+                         glitch_kind="lower")
+        trigger = hits[-1] + 10
+        s.traffic(wave, trigger - lead - s.cursor)
+        s.check("trigger %d cycles after rst_n falls %s" % (lead, "fires" if lead < 3 else "is held"),
+                lambda o, trigger=trigger, lead=lead: o.trigger[trigger] == (1 if lead < 3 else 0))
+        for _ in range(12):
+            s.add(wave.word(), reset_n=False)
+        s.traffic(wave, 24)
+        s.idle(16)
+        s.read(CTRL)
+        s.read(STATUS)
+
+    # Full load after a reset in the mask-alone load; timestamps count from the reset
+    s.configure(mask_alone)
+    s.arm()
+    wave.restart()
+    s.traffic(wave, 200, sync_first=True, glitch_every=29, glitch_phase=11)
+    for i in range(40):
+        s.add(wave.word(), reset_n=False, sync=i == 20)
+    released = s.cursor + 3
+    s.traffic(wave, 30)
+    s.idle(16)
+    s.configure([(THRESHOLD, threshold(-20, 70)), (RECORD_LEN, 16), (IRQ_ENABLE, RECORD_DONE),
+                 (HIST_CFG, 7), (NCO_FREQ, FREQUENCY_4G25), (CTRL, ALL_ON), (CMD, ARM)])
+    s.idle(s.latest_end() + 2000 - s.cursor)
+    wave = Signal(4.25, seed=73)
+    tag = record_tag(s, released, s.cursor + 20)
+    s.write(CMD, START, at=tag)
+    _, last = record_steps(tag, released, 16)
+    s.traffic(wave, last + 40 - s.cursor, glitch_every=19, glitch_phase=9, glitch_kind="eye",
+              ready=ready_pattern(12))
+    s.idle(20)
+    wait_record(s)
+    read_all(s, (STATUS, HIT_WORDS, TRIGGERS, REC_WRITTEN, POINTS_TESTED, WINDOWS, BIN_UPDATES,
+                 TIE_COUNT, IRQ_STATUS) + RESULTS)
+    s.read(histogram_address(0, 64))
+    return s
+
+
+def run_mask_bounds():
+    """Steep bounds, each mask condition, hold-off and arming errors."""
+    s = Scenario("mask_bounds")
+    wave = Signal(4.0, seed=83)
+    s.write_bound(0, STEEP_TOP)
+    s.write_bound(1, STEEP_BOTTOM)
+    s.write_bound(2, STEEP_UPPER)
+    s.write_bound(3, STEEP_LOWER)
+    s.configure([(THRESHOLD, threshold(0, 40)), (MASK_CTRL, 1),
+                 (CTRL, MASK_EN | CDR_EN | REC_EN | SYNC_NCO)])
+
+    # Arming: a second ARM, status and a vertex read while it runs
+    s.write(CMD, ARM)
+    s.write_error(CMD, ARM, model=False)
+    s.read(STATUS, expect=ARMING, mask=ARMED | ARMING, model=False)
+    s.read(vertex_address(2, 3))
+    s.poll_stall(STATUS, ARMED, ARMED | ARMING)
+    wave.restart()
+    s.traffic(wave, 1, sync_first=True)
+
+    # Conditions and hold-off, changed in gaps of lost words
+    for control, holdoff in ((1, 0), (2, 5), (4, 37), (7, 1), (3, 0), (6, 300), (0, 0)):
+        s.write(MASK_CTRL, control, at=s.cursor + 4)
+        s.write(HOLDOFF, holdoff)
+        for _ in range(180):
+            wave.skip()
+            s.add(valid=False)
+        s.traffic(wave, 130)
+        if control == 7:
+            for samples in SATURATING:
+                wave.skip()
+                s.add(samples)
+        s.traffic(wave, 130)
+    s.idle(300)
+    read_all(s, (POINTS_TESTED, HIT_WORDS, TRIGGERS, REC_WRITTEN, REC_DROPPED, MASK_CTRL, HOLDOFF,
+                 IRQ_STATUS))
+    for bound in range(4):
+        s.read(vertex_address(bound, 1))
+    s.check("at least 300 records", lambda o: len(o.records) >= 300)
+    return s
+
+
+def run_record_burst():
+    """Bursts of hit words, with the controller ready, not ready and in between."""
+    s = Scenario("record_burst")
+    word = [150, 40, -90, -200, -60, 70, 180, 90]
+    eye_mask(s)
+    s.write_bound(2, [(0, -600)])
+    s.configure([(MASK_CTRL, 2), (HOLDOFF, 100), (IRQ_ENABLE, REC_DROP),
+                 (CTRL, MASK_EN | CDR_EN | REC_EN | SYNC_NCO)])
+    s.arm()
+    s.idle(1, sync_first=True)
+
+    # Ready high: every record leaves
+    s.constant(300, word)
+    s.idle(40)
+    read_all(s, (REC_WRITTEN, REC_DROPPED, HIT_WORDS, TRIGGERS, IRQ_STATUS))
+    check_irq(s)
+    s.barrier()
+
+    # Ready low: 257 kept, the rest dropped and counted
+    s.idle(10, ready=False, sync_first=True)
+    s.constant(300, word, ready=False)
+    s.idle(30, ready=False)
+    s.idle(700)
+    s.constant(5, word)
+    s.idle(40)
+    read_all(s, (REC_WRITTEN, REC_DROPPED, HIT_WORDS, TRIGGERS, IRQ_STATUS))
+    check_irq(s)
+    s.write(IRQ_STATUS, REC_DROP)
+    check_irq(s)
+    s.read(IRQ_STATUS)
+
+    # Ready on and off: the FIFO fills part way and drains in order
+    s.barrier()
+    s.idle(1, sync_first=True)
+    toggling = ready_pattern(6)
+    for _ in range(120):
+        s.add(word, ready=toggling(s.cursor))
+    for _ in range(500):
+        s.add(valid=False, ready=toggling(s.cursor))
+    s.idle(40)
+    read_all(s, (REC_WRITTEN, REC_DROPPED, HIT_WORDS))
+
+    # Records off, then counters cleared
+    s.write(CTRL, MASK_EN | CDR_EN | SYNC_NCO)
+    s.barrier()
+    s.constant(40, word)
+    s.idle(40)
+    read_all(s, (REC_WRITTEN, HIT_WORDS, TRIGGERS))
+    s.write(CTRL, MASK_EN | REC_EN)
+    s.barrier()
+    s.constant(40, word)
+    s.idle(40)
+    read_all(s, (REC_WRITTEN, HIT_WORDS, POINTS_TESTED, CROSSINGS))
+    s.write(CMD, CLEAR)
+    read_all(s, (REC_WRITTEN, REC_DROPPED, HIT_WORDS, TRIGGERS, POINTS_TESTED, CROSSINGS))
+    s.check("300, 262 and 120 records", lambda o: len(o.records) == 300 + 257 + 5 + 120)
+    return s
+
+
+def run_registers():
+    """Reset values, fields, errors, interrupts and a short record."""
+    s = Scenario("registers")
+    settings = (CTRL, IRQ_ENABLE, THRESHOLD, NCO_FREQ, LOOP_GAIN, HIST_CFG, RECORD_LEN, RATIO,
+                HOLDOFF, MASK_CTRL)
+
+    # Reset values
+    read_all(s, (ID, CMD, STATUS, IRQ_STATUS) + settings + COUNTERS
+             + (NCO_PHASE, NCO_FREQ_NOW) + RESULTS)
+
+    # Writable fields
+    for pattern in (0xFFFFFFFF, 0x5A5A5A5A, 0x00000000):
+        for addr in settings:
+            s.write(addr, pattern)
+            s.read(addr)
+    s.write(POINTS_TESTED, 0xFFFFFFFF)
+    s.write(ID, 0)
+    read_all(s, (POINTS_TESTED, ID))
+    s.write(vertex_address(3, 15), 0xFFFFFFFF)
+    s.write(vertex_address(0, 0), 0x5A5A5A5A)
+    read_all(s, (vertex_address(3, 15), vertex_address(0, 0)))
+
+    # Refused transfers
+    for addr in (0x0500, 0x07FC, 0x0800, 0x0FFC, 0x2200, 0x3000, 0x4000, 0x8000, 0xFFFC):
+        s.read_error(addr)
+        s.write_error(addr, 0x1)
+    s.write_error(histogram_address(1, 3), 0x1)
+    s.write_error(frame_address(2), 0x1)
+    s.read_error(histogram_address(0, 0))
+    s.read_error(frame_address(0))
+
+    # Interrupts and a short record
+    s.configure([(RECORD_LEN, 5), (CTRL, SPEC_EN | HIST_EN), (IRQ_ENABLE, ARM_DONE)])
+    for b in range(4):
+        s.write(vertex_address(b, 0), 1 << 24)
+    s.arm()
+    s.read(IRQ_STATUS)
+    check_irq(s)
+    s.write(IRQ_ENABLE, RECORD_DONE | SPEC_DONE)
+    check_irq(s)
+    s.write(IRQ_STATUS, ARM_DONE)
+    s.read(IRQ_STATUS)
+    s.write(CMD, START)
+    s.write_error(CMD, START)
+    s.read_error(histogram_address(2, 9))
+    s.barrier()
+    s.idle(160, sync_first=True)
+    s.write_error(CMD, START | ARM)
+    s.read(STATUS, mask=STATE_MASK)
+    s.read(IRQ_STATUS)
+    s.idle(500)
+    wait_record(s)
+    read_all(s, (STATUS, IRQ_STATUS, WINDOWS, BIN_UPDATES, TIE_COUNT, FLOOR_LO, PJ_COUNT))
+    check_irq(s)
+    s.write(IRQ_STATUS, RECORD_DONE)
+    check_irq(s)
+    s.write(IRQ_STATUS, SPEC_DONE)
+    check_irq(s)
+    for lane in range(4):
+        s.read(histogram_address(lane, 64 + lane))
+        s.read(histogram_address(lane, 127 - lane, upper=True))
+    s.read(frame_address(63))
+    s.write(CMD, CLEAR | START)
+    s.read(STATUS)
+
+    # Registers that read 0
+    for addr in (0x038, 0x03C, 0x098, 0x200, 0x3FC):
+        s.write(addr, 0xFFFFFFFF)
+        s.read(addr)
+
+    # Oscillator phase held by four UI a word: one late crossing moves it once
+    s.barrier()
+    s.configure([(NCO_FREQ, FREQUENCY_4G25), (LOOP_GAIN, loop_gain(2, 31)),
+                 (THRESHOLD, threshold(0, 40)), (CTRL, CDR_EN | SYNC_NCO)])
+    s.barrier()
+    low = [-300] * 8
+    s.constant(1, low)
+    s.steps[-1] = (s.steps[-1][0] | FLAG_SYNC, s.steps[-1][1])
+    s.constant(20, low)
+    s.constant(1, [-300, -300, -300, 300, 300, 300, 300, 300])
+    s.constant(40, [300] * 8)
+    s.idle(20)
+    phase = s.read(NCO_PHASE)
+    read_all(s, (NCO_FREQ_NOW, CROSSINGS))
+
+    # Eight crossings a word: four timed, four dropped
+    s.barrier()
+    s.constant(1, [300] * 8)
+    for _ in range(6):
+        s.constant(1, [300, -300] * 4)
+    s.idle(30)
+    read_all(s, (CROSSINGS, CROSS_DROPPED))
+    s.check("NCO_PHASE moved and held", lambda o: s.value(o, phase) != 0)
+    return s
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+RUNS = {
+    "workload":      run_workload,
+    "idle":          run_idle,
+    "mask_alone":    run_mask_alone,
+    "cdr_lock":      run_cdr_lock,
+    "spectrum":      run_spectrum,
+    "apb_reset":     run_apb_reset,
+    "core_reset":    run_core_reset,
+    "reset_trigger": run_reset_trigger,
+    "mask_bounds":   run_mask_bounds,
+    "record_burst":  run_record_burst,
+    "registers":     run_registers,
+}
+
+
+def generate(name):
+    scenario = RUNS[name]()
+    outcomes = [simulate(scenario, timeline) for timeline in TIMELINES]
+    trigger, expected, problems = merge(scenario, outcomes)
+    for message, function in scenario.checks:
+        if not function(outcomes[0]):
+            problems.append("scenario check failed: " + message)
+    cycles = max(outcome.model.edge for outcome in outcomes)
+    path = write_case(scenario, trigger, expected, outcomes[0].records, cycles)
+    triggers = sum(1 for code in trigger.values() if code == TRIGGER_HIGH)
+    print("%-14s %6d steps %5d operations %5d records %5d triggers  %s"
+          % (name, len(scenario.steps), len(scenario.operations), len(outcomes[0].records),
+             triggers, os.path.relpath(path, ROOT)))
+    for problem in problems:
+        print("    " + problem)
+    return not problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench case files from the reference model.")
+    parser.add_argument("runs", nargs="*", choices=[[]] + list(RUNS), help="runs to write (default: all)")
+    arguments = parser.parse_args()
+    os.makedirs(CASE_FOLDER, exist_ok=True)
+    passed = True
+    for name in arguments.runs or list(RUNS):
+        passed &= generate(name)
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
