@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# sim.mk
+# Testbench build and runs in Verilator and Poppy
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+FLOW_HOME      ?= /opt/orfs/flow
+BENCH_BUILD    ?= build/bench
+BENCH_TOP      := trigger_engine_tb
+BENCH_PERIOD   := 0.941
+
+RTL_SOURCES    := rtl/trigger_pkg.sv $(filter-out rtl/trigger_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACRO_MODELS   := $(sort $(wildcard tb/macros/*.v))
+KIT_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS    := $(KIT_CELLS) $(BENCH_BUILD)/icg_lvt.v
+BENCH_SOURCES  := tb/apb_master.sv tb/record_monitor.sv tb/trigger_engine_tb.sv
+BENCH_CASES    := $(sort $(wildcard tests/cases/*.hex))
+
+BENCH_TESTS    := workload idle mask_alone cdr_lock spectrum apb_reset core_reset \
+                  reset_trigger mask_bounds record_burst registers
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+                   --timescale 1ns/1ps -O2 --top-module $(BENCH_TOP)
+
+BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
+
+# The kit models only the RVT clock gate; the LVT one has the same function
+$(BENCH_BUILD)/icg_lvt.v: $(KIT_CELLS)
+	@mkdir -p $(BENCH_BUILD)
+	sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' $< | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' > $@
+
+$(BENCH_BINARY): $(RTL_SOURCES) $(MACRO_MODELS) $(BENCH_SOURCES) $(CELL_MODELS)
+	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_BUILD)/verilator \
+	  $(RTL_SOURCES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 \
+	  || (tail -20 $(BENCH_BUILD)/verilator.log; exit 1)
+
+.PHONY: bench bench-build bench-cases bench-poppy
+
+bench-build: $(BENCH_BINARY)
+
+# One log per run; the verdict is the run's last BENCH line
+bench: $(BENCH_BINARY) $(BENCH_CASES)
+	@mkdir -p $(BENCH_BUILD)
+	@failed=0; start=$$(date +%s.%N); \
+	for test in $(BENCH_TESTS); do \
+	  begin=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/run.$$test.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/run.$$test.log | tail -1); \
+	  printf '%-14s %6.2f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$begin" | bc) "$${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; \
+	printf 'total          %6.2f s\n' $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	exit $$failed
+
+bench-cases:
+	python3 tests/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Poppy, four states
+# ----------------------------------------------------------------------------
+
+POPPY_TEST ?= registers
+
+bench-poppy: $(BENCH_CASES) $(CELL_MODELS)
+	@mkdir -p $(BENCH_BUILD)
+	@poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) \
+	  $(RTL_SOURCES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_SOURCES) \
+	  +test=$(POPPY_TEST) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/poppy.$(POPPY_TEST).log 2>&1; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/poppy.$(POPPY_TEST).log | tail -1); \
+	echo "$(POPPY_TEST) $${verdict:-no verdict}"; \
+	test "$$verdict" = "BENCH PASS"
