@@ -1,0 +1,102 @@
+# ------------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the trigger engine by stage
+# ------------------------------------------------------------------------------
+
+# Lengths in um, times in ps
+
+set design                 trigger_engine
+set platform               $::env(PLATFORM_DIR)
+set threads                $::env(THREADS)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set vt_flavours            {L SL R}
+set macro_masters          {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x28}
+
+# Flops and clock cells stay LVT, SLVT serves logic only. RVT gives just the
+# port driver of the constraints.
+set dont_use {
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  DFF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* SDFL*_ASAP7_75t_*
+  SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL
+  *_ASAP7_75t_R
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Bounding box of the L; the upper-right notch holds the ADC capture block
+set die_width              202.122
+set die_height             134.730
+set notch_width_share      0.40
+set notch_height_share     0.45
+set core_margin            1.080
+set notch_clearance        1.000
+set site                   asap7sc7p5t
+set utilization_target     53
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macro_channel          10.000
+set macro_edge_clearance   2.000
+set macro_row_halo         1.080
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer_horizontal   M4
+set pin_layer_vertical     M5
+set pin_pitch_notch        0.720
+set pin_notch_clearance    0.200
+set pin_corner_clearance   6.000
+set pin_apb_share          0.45
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains            32
+set scan_chain_limit       700
+set scan_apb_chain         0
+set scan_gate_cell         AND2x2_ASAP7_75t_L
+set scan_flop_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set tap_cell               TAPCELL_ASAP7_75t_L
+set tap_distance           20.000
+set rail_width             0.018
+set strap_width_m8         0.240
+set strap_pitch_m8         4.320
+set strap_offset_m8        2.040
+set strap_spacing_m8       1.650
+set strap_width_m9         0.800
+set strap_pitch_m9         7.200
+set strap_offset_m9        2.000
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density          0.65
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Signals up to M7, since M8 and M9 carry the power grid
+set signal_layers          M2-M7
+set clock_layers           M4-M7
