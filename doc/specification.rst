@@ -220,7 +220,7 @@ not specified.
 
 **Segments.** Arming expands each bound into S + 1 breakpoints at the
 phases P[j] = j 4096 / S, j = 0 to S. The segment count S is a design
-constant, 8 in this implementation. The breakpoint value is
+constant, 4 in this implementation. The breakpoint value is
 
 * a[0] when P[j] <= p[0], and a[L] when P[j] >= p[L];
 * otherwise, with i the largest index below L with p[i] <= P[j]:

@@ -134,7 +134,7 @@ class Counters:
 
 class TriggerEngineModel:
 
-    def __init__(self, segments=8):
+    def __init__(self, segments=4):
         if segments not in (4, 8, 16):
             raise ValueError("segments must be 4, 8 or 16")
         self.segments = segments

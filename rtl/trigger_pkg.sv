@@ -6,7 +6,7 @@
 package trigger_pkg;
 
   // Sizing
-  localparam int SEGMENTS    = 8;
+  localparam int SEGMENTS    = 4;
   localparam int SEG_BITS    = $clog2(SEGMENTS);
   localparam int SCAN_CHAINS = 32;
 

@@ -62,32 +62,34 @@ module trigger_unit
 
   logic        trigger_clk;
   logic        hit_9;
-  logic [15:0] holdoff_left;
-  logic        holdoff_active;
+  logic [15:0] since_trigger;
+  logic        since_full;
   logic        fire;
 
-  assign holdoff_active = |holdoff_left;
-  assign fire           = hit_9 & ~holdoff_active;
+  // Words since the last trigger, saturating, so that a HOLDOFF change
+  // applies to the next hit word at once.
+  assign since_full = &since_trigger;
+  assign fire       = hit_9 & (since_trigger >= cfg_holdoff);
 
   clock_gate u_trigger_gate (
     .clk         (clk),
-    .enable      (cfg_mask_en | hit_tested | hit_9 | trg_out | holdoff_active | rst),
+    .enable      (cfg_mask_en | hit_tested | hit_9 | trg_out | ~since_full | rst),
     .test_enable (scan_en),
     .gated_clk   (trigger_clk)
   );
 
   always_ff @(posedge trigger_clk) begin
     if (rst) begin
-      hit_9        <= 1'b0;
-      trg_out      <= 1'b0;
-      holdoff_left <= '0;
+      hit_9         <= 1'b0;
+      trg_out       <= 1'b0;
+      since_trigger <= '1;
     end else begin
       hit_9   <= word_hit;
       trg_out <= fire;
       if (fire) begin
-        holdoff_left <= cfg_holdoff;
-      end else if (holdoff_active) begin
-        holdoff_left <= holdoff_left - 16'd1;
+        since_trigger <= '0;
+      end else if (!since_full) begin
+        since_trigger <= since_trigger + 16'd1;
       end
     end
   end

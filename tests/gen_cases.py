@@ -7,6 +7,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -15,7 +16,9 @@ sys.path.insert(0, ROOT)
 from model import TriggerEngineModel  # noqa: E402
 from model.stimulus import NrzStimulus, bin_frequency  # noqa: E402
 
-SEGMENTS = 8
+# The segment count is the design constant of the RTL package
+with open(os.path.join(ROOT, "rtl", "trigger_pkg.sv")) as package:
+    SEGMENTS = int(re.search(r"SEGMENTS\s*=\s*(\d+)", package.read()).group(1))
 CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 tests/gen_cases.py"
 
