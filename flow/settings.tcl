@@ -30,8 +30,8 @@ set dont_use {
 # ------------------------------------------------------------------------------
 
 # Bounding box of the L; the upper-right notch holds the ADC capture block
-set die_width              202.122
-set die_height             134.730
+set die_width              196.830
+set die_height             131.220
 set notch_width_share      0.40
 set notch_height_share     0.45
 set core_margin            1.080
