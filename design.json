@@ -2,15 +2,38 @@
   "top": "trigger_engine",
   "files": [
     "rtl/trigger_pkg.sv",
-    "rtl/reset_sync.sv",
+    "rtl/apb_slave.sv",
     "rtl/bit_sync.sv",
+    "rtl/bound_evaluator.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_recovery.sv",
+    "rtl/core_regs.sv",
+    "rtl/crossing_detect.sv",
+    "rtl/crossing_divider.sv",
+    "rtl/front_end.sv",
+    "rtl/goertzel_coefficient.sv",
+    "rtl/goertzel_unit.sv",
+    "rtl/histogram_lane.sv",
+    "rtl/input_stage.sv",
+    "rtl/interpolator.sv",
+    "rtl/jitter_unit.sv",
+    "rtl/mask_arming.sv",
+    "rtl/mask_array.sv",
+    "rtl/mask_unit.sv",
+    "rtl/power_floor.sv",
+    "rtl/record_control.sv",
+    "rtl/record_fifo.sv",
+    "rtl/reset_sync.sv",
+    "rtl/restoring_divider.sv",
+    "rtl/spectrum_finish.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/sram_1r1w_64x64.sv",
     "rtl/sram_1rw_128x64.sv",
     "rtl/sram_1rw_256x64.sv",
     "rtl/sram_1rw_64x28.sv",
-    "rtl/trigger_engine.sv"
+    "rtl/tie_window.sv",
+    "rtl/trigger_engine.sv",
+    "rtl/trigger_unit.sv"
   ],
   "inc": [],
   "clocks": [

@@ -701,19 +701,20 @@ def write_case(scenario, trigger, expected, records, cycles):
 # Masks
 # ----------------------------------------------------------------------------
 
-EYE_TOP    = [(0, 0), (600, 0), (1300, 110), (2800, 110), (3500, 0), (4095, 0)]
-EYE_BOTTOM = [(0, 0), (600, 0), (1300, -110), (2800, -110), (3500, 0), (4095, 0)]
+# The eye's corners lie inside the first and last segments, so both bounds
+# cross zero there; bounds held at zero up to the corners expand to a wider eye.
+EYE_TOP    = [(0, -100), (1024, 50), (1600, 110), (2500, 110), (3072, 50), (4095, -100)]
+EYE_BOTTOM = [(0, 100), (1024, -50), (1600, -110), (2500, -110), (3072, -50), (4095, 100)]
 UPPER_BAND = [(0, 420)]
 LOWER_BAND = [(0, -420)]
 
-# Slopes of up to 4,000 per segment, vertices on and off the breakpoints
-STEEP_TOP    = [(100, -50), (700, 420), (1900, 130), (2300, 480), (3000, 60), (3900, -90)]
-STEEP_BOTTOM = [(0, 60), (512, -470), (1024, -40), (1536, -480), (2048, -150), (2560, -480),
-                (3072, -20), (3584, -430), (4095, 80)]
-STEEP_UPPER  = [(0, 2047), (512, 250), (1024, 2000), (1536, 230), (2048, 1500), (2560, 260),
-                (3072, -2048), (3584, 270), (4095, 2047)]
-STEEP_LOWER  = [(0, -2048), (512, -260), (1024, -1990), (1536, -240), (2048, 2047), (2560, -250),
-                (3072, -1700), (3584, -265), (4095, -2048)]
+# Slopes of 1,000 to 4,000 per segment, vertices on and off the breakpoints
+STEEP_TOP    = [(100, -50), (1024, 470), (1500, 300), (2300, -1100), (2900, 480), (3900, -90)]
+STEEP_BOTTOM = [(0, 480), (1024, -470), (1700, -100), (2300, 1000), (3072, -480), (4095, 80)]
+STEEP_UPPER  = [(0, 2047), (600, 250), (1024, 1990), (1700, 1800), (2400, 2047), (3072, -100),
+                (3300, 270), (4095, 2047)]
+STEEP_LOWER  = [(0, -2048), (400, -260), (1024, -1990), (1300, -240), (2048, 2047), (2800, -250),
+                (3400, -1700), (4095, -2048)]
 
 # Midpoints of these words overshoot the 10-bit range before saturation
 SATURATING = ([-512, 511, 511, -512, -512, 511, 511, -512],
@@ -1165,7 +1166,26 @@ def run_mask_bounds():
     for bound in range(4):
         s.read(vertex_address(bound, 1))
     s.check("at least 300 records", lambda o: len(o.records) >= 300)
+    s.check("steep segments, vertices on and off the breakpoints", steep_coverage)
     return s
+
+
+def steep_coverage(outcome):
+    """Every steep bound has a segment of slope 1,000 or more and a
+    breakpoint interpolated between vertices; some vertices sit on breakpoints."""
+    breakpoints = outcome.model.state()["breakpoints"]
+    positions = [j * 4096 // SEGMENTS for j in range(SEGMENTS + 1)]
+    on = 0
+    for bound, vertices in enumerate((STEEP_TOP, STEEP_BOTTOM, STEEP_UPPER, STEEP_LOWER)):
+        values = breakpoints[bound]
+        phases = [phase for phase, _ in vertices]
+        on += sum(1 for phase in phases if phase in positions)
+        if max(abs(values[j + 1] - values[j]) for j in range(SEGMENTS)) < 1000:
+            return False
+        if not any(phases[i] < position < phases[i + 1]
+                   for position in positions for i in range(len(phases) - 1)):
+            return False
+    return on > 0
 
 
 def run_record_burst():
