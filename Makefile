@@ -38,7 +38,7 @@ PICTURE      := $(BUILD)/place/$(DESIGN)_placed.png
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place ci checks check_floorplan test_check_floorplan eqcheck early picture clean
+.PHONY: all synth floorplan place ci check checks check_floorplan test_check_floorplan eqcheck early picture clean
 
 all: place
 
@@ -50,6 +50,10 @@ picture:   $(PICTURE)
 # CI: the flow through global placement and scan stitching, its checks, and
 # the proof of its netlist against the RTL
 ci: checks check_floorplan test_check_floorplan eqcheck
+
+# Every check of the project in CI order, with a summary line
+check:
+	scripts/run_checks.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/hash \
