@@ -1,6 +1,6 @@
-====================================================
+=============================================
 Eye-Mask and Jitter Trigger Engine: Interface
-====================================================
+=============================================
 
 1 Ports
 =======
@@ -158,21 +158,21 @@ address or resource.
 
 .. table:: Shared resources
 
-   ============================================ ================================================================
-   Case                                         Outcome
-   ============================================ ================================================================
-   frame read against copy and finish            the copy and the finish unit take the frame memory first; the
-                                                read waits and returns the front frame as it is when it executes
-   histogram read against a record               refused with an error outside DONE; in DONE the bins are final
-   vertex access against arming                  the access waits until arming ends
-   ARM while the mask is testing                 testing stops at the edge that executes ARM and resumes when
-                                                ARMED is set
-   START while the finish unit runs              accepted; the finish ends before the new record does
-   record FIFO full                              the newest record is dropped and counted; order is kept
-   IRQ_STATUS clear against a new event          the event wins and its bit stays set
-   CMD.CLEAR against a counter increment         the counter reads 0 after the edge that executes CLEAR
-   ``trg_sync`` during a record                  the current window ends early and a new window begins
-   ============================================ ================================================================
+   ======================================== ==================================================================
+   Case                                     Outcome
+   ======================================== ==================================================================
+   frame read against copy and finish       the copy and the finish unit take the frame memory first; the
+                                            read waits and returns the front frame as it is when it executes
+   histogram read against a record          refused with an error outside DONE; in DONE the bins are final
+   vertex access against arming             the access waits until arming ends
+   ARM while the mask is testing            testing stops at the edge that executes ARM and resumes when
+                                            ARMED is set
+   START while the finish unit runs         accepted; the finish ends before the new record does
+   record FIFO full                         the newest record is dropped and counted; order is kept
+   IRQ_STATUS clear against a new event     the event wins and its bit stays set
+   CMD.CLEAR against a counter increment    the counter reads 0 after the edge that executes CLEAR
+   ``trg_sync`` during a record             the current window ends early and a new window begins
+   ======================================== ==================================================================
 
 6 Resets
 ========

@@ -1,6 +1,6 @@
-==========================================================
+=======================================================
 Eye-Mask and Jitter Trigger Engine: Block Specification
-==========================================================
+=======================================================
 
 1 Design
 ========
@@ -41,12 +41,12 @@ The block has two clock domains and two modes.
 
 .. table:: Clocks
 
-   ============ ========== ================================ =====================================
-   Name         Port       Period                           Use
-   ============ ========== ================================ =====================================
-   ``clk``      ``clk``    0.941 ns (1.0625 GHz)            every unit except the APB slave
-   ``apb_pclk`` ``apb_pclk`` 8.0 ns, asynchronous to ``clk`` APB slave and interrupt output
-   ============ ========== ================================ =====================================
+   ============ ============== ================================ =====================================
+   Name         Port           Period                           Use
+   ============ ============== ================================ =====================================
+   ``clk``      ``clk``        0.941 ns (1.0625 GHz)            every unit except the APB slave
+   ``apb_pclk`` ``apb_pclk``   8.0 ns, asynchronous to ``clk``  APB slave and interrupt output
+   ============ ============== ================================ =====================================
 
 In the ``func`` mode both clocks run at their periods. In the ``shift``
 mode ``scan_en`` is 1 and both clocks run at 10 ns. Clock uncertainty is
@@ -122,7 +122,7 @@ early and begins a new one.
 ----------------
 
 Each word gives 16 points. Point 2i is sample s[i] and point 2i+1 is the
-midpoint between s[i] and s[i+1], i = 0 to 7:
+midpoint between s[i] and s[i+1], i = 0 to 7: ::
 
     m[i] = clamp((9 (s[i] + s[i+1]) - s[i-1] - s[i+2] + 8) >>> 4, -512, 511)
 
@@ -177,11 +177,11 @@ The recovered clock is a numerically controlled oscillator measured in
 unit intervals (UI). Phases are 24-bit fractions of a UI (unit 2^-24 UI,
 modulo 1 UI), and the frequency f is a 24-bit fraction of a UI per point.
 A recovered edge lies at every whole UI. For word n the oscillator gives
-phi0[n], the phase of point 0, and f[n]. Point k of word n has the phase
+phi0[n], the phase of point 0, and f[n]. Point k of word n has the phase ::
 
     phi[n, k] = (phi0[n] + k f[n]) mod 2^24
 
-A crossing in interval k of word n with quotient q has the phase
+A crossing in interval k of word n with quotient q has the phase ::
 
     phic = (phi0[n] + (k-1) f[n] + floor(q f[n] / 256)) mod 2^24
 
@@ -191,7 +191,7 @@ signed(phic) >>> 12``. The TIE is in units of 1/4096 UI, lies in
 positive when the crossing is late.
 
 S[m] is the sum of the TIE values of the crossings timed in word m (0 for
-a word with none, and for every invalid word). The loop is
+a word with none, and for every invalid word). The loop is ::
 
     phi0[n+1] = (phi0[n] + 16 f[n] - ((S[n-7] * 2^12) >>> kp)) mod 2^24
     f[n+1]    = clamp(f[n] - ((S[n-7] * 2^12) >>> ki), 0, 2^24 - 1)
@@ -229,7 +229,7 @@ constant, 4 in this implementation. The breakpoint value is
 **Evaluation.** For a point of phase phi[n, k] let ph be its top 12 bits
 (``phi[n, k] >>> 12``) and a its amplitude. With b = log2 S, the segment
 is ``s = ph >> (12 - b)`` and ``frac = (ph >> (5 - b)) mod 128``. The
-bound at the point is
+bound at the point is ::
 
     v = bp[s] + (((bp[s+1] - bp[s]) * frac) >>> 7)
 
@@ -306,7 +306,7 @@ The state then stays DONE until the next START.
 
 Every crossing timed in a word of the record adds its TIE to TIE_SUM
 (32 bits, wrapping) and 1 to TIE_COUNT. While HIST_EN is 1 it also adds 1
-to bin
+to bin ::
 
     bin = clamp(64 + (TIE >>> (5 - zoom)), 0, 127)
 
@@ -322,13 +322,13 @@ trunc(sum / count) over the TIE values of all crossings timed in its
 words, and 0 when there are none. x[w] is 12 bits signed.
 
 **Goertzel bins.** While SPEC_EN is 1, each x[w] updates 64 bins, bin b
-with the coefficient
+with the coefficient ::
 
     c[b] = round(2^16 2 cos(2 pi (2b + 1) / 256))
 
 (18 bits signed, rounded half away from zero). A bin holds two 32-bit
 signed states s1 and s2, both 0 at the start of a record, and each update
-computes
+computes ::
 
     p  = c[b] s1
     r  = sign(p) floor((|p| + 2^15) / 2^16)
@@ -341,7 +341,7 @@ updated exactly once a window.
 
 **Finish.** After the last pass of a record with SPEC_EN at 1, the final
 states are copied into the back frame of the frame memory, and each is
-replaced by the bin power
+replaced by the bin power ::
 
     t1 = s1 >>> 4,  t2 = s2 >>> 4,  m = (c[b] t1) >>> 16
     P[b] = clamp(t1 t1 + t2 t2 - m t2, 0, 2^48 - 1)
@@ -371,15 +371,15 @@ relied on.
 
 .. table:: Memories
 
-   ========= ====================== ========== ===== ===================================================== ============
-   Instances Macro                  Words x bits Ports Use                                                  Power for IR
-   ========= ====================== ========== ===== ===================================================== ============
-   4         fakeregfile_128x64     128 x 64   1R1W  TIE histogram of one lane, count in bits 39:0          1.5 mW each
-   2         fakeregfile_64x64      64 x 64    1R1W  Goertzel states {s1, s2} of 32 bins, two banks           1.5 mW each
-   1         fakeram7_128x64        128 x 64   1RW   two 64-bin power frames, front and back                2.0 mW
-   1         fakeram_256x64         256 x 64   1RW   hit record FIFO                                        2.0 mW
-   1         fakeram7_64x28         64 x 28    1RW   four bounds of 16 vertices                             0.5 mW
-   ========= ====================== ========== ===== ===================================================== ============
+   ========= ================== ============ ===== ============================================== ============
+   Instances Macro              Words x bits Ports Use                                            Power for IR
+   ========= ================== ============ ===== ============================================== ============
+   4         fakeregfile_128x64 128 x 64     1R1W  TIE histogram of one lane, count in bits 39:0  1.5 mW each
+   2         fakeregfile_64x64  64 x 64      1R1W  Goertzel states {s1, s2} of 32 bins, two banks 1.5 mW each
+   1         fakeram7_128x64    128 x 64     1RW   two 64-bin power frames, front and back        2.0 mW
+   1         fakeram_256x64     256 x 64     1RW   hit record FIFO                                2.0 mW
+   1         fakeram7_64x28     64 x 28      1RW   four bounds of 16 vertices                     0.5 mW
+   ========= ================== ============ ===== ============================================== ============
 
 Each spectrum unit keeps two banks of states (words 0 to 31 and 32 to
 63) and alternates between them by record, so the ended bank can be
@@ -387,3 +387,130 @@ copied while the next record runs. The first two passes of a record read
 no states, since they are 0 and then {x[0], 0}, and the copy of the
 ended bank takes those 64 cycles. The frame memory serves the copy and
 the finish unit first and APB otherwise.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is an L whose bounding box is 1.5 times as wide as it is
+high, with the upper-right notch (40% of the width, 45% of the height)
+left for the channel's ADC capture block. Inside the block's flow the die
+is the bounding box, and the notch carries placement and routing
+blockages on every layer and no rows or grid. The hand-off LEF carries
+the L itself as its outline. Starting utilization is (standard cells +
+macros) / L-shaped core area, measured by the project's floorplan check,
+since the sign-off figure counts the bounding box.
+
+The outline is fixed from the synthesis at the chosen segment count.
+The table derives it.
+
+.. table:: Outline derivation
+
+   ================================================== ===============
+   Quantity                                           Value
+   ================================================== ===============
+   Standard cells after synthesis (S = 4)             8,205 um2
+   Macros (4 x 280.9, 2 x 234.1, 361.2, 702.2, 87.8)  2,742 um2
+   Starting utilization                               53%
+   L-shaped core area needed                          about 20,650 um2
+   L share of the bounding box (1 - 0.40 x 0.45)      0.82
+   Bounding box, 1.5:1, on the row and site grid      196.83 x 131.22 um
+   Notch                                              78.7 x 59.0 um
+   L-shaped core area (1.08 um core margin)           20,616 um2
+   ================================================== ===============
+
+6.2 Placement
+-------------
+
+The placement follows the data flow, from the sample pins on the notch's
+lower edge to the controller on the left edge.
+
+.. table:: Regions
+
+   ====================================== ==========================================================
+   Region                                 Contents
+   ====================================== ==========================================================
+   below the notch, right                 input register, interpolator, crossing detection
+   lower right and centre                 mask comparator array, segment tables in its middle
+   centre                                 crossing dividers, clock recovery, TIE distribution
+   upper-left arm, along the top edge     four histogram and two Goertzel macros, spectrum units
+   left edge                              record FIFO macro, trigger and record output registers
+   bottom left                            APB slave, synchronizers, register file, frame and vertex
+                                          macros, mask arming
+   ====================================== ==========================================================
+
+The macros' pins lie on one vertical edge on M4. The six two-port macros
+stand in a row along the top edge of the upper-left arm, mirrored so
+that each faces a 10 um channel on its right that holds its logic. The
+record FIFO stands on the left edge between the frame macro and the
+arm, and the frame and vertex macros stand in the bottom-left corner,
+each facing right.
+
+.. table:: Pins
+
+   ===================================================== ==========================
+   Ports                                                 Edge
+   ===================================================== ==========================
+   ``smp_data``, ``smp_valid``, ``clk``                  lower edge of the notch
+   ``trg_out``, ``trg_sync``, ``trg_rec_*``              left edge
+   ``apb_*``, ``rst_n``, ``scan_*``                      bottom edge
+   ===================================================== ==========================
+
+7 Clock, power and test structure
+=================================
+
+7.1 Timing budgets
+------------------
+
+The core period of 941 ps less 28 ps of uncertainty leaves 913 ps. With
+about 50 ps of clock-to-output and 25 ps of setup in a slow-corner LVT
+scan flip-flop and 5% late derate on the rest, about 790 ps of logic and
+wire fit between two registers. Each unit was synthesized alone to at
+most 780 ps before integration.
+
+.. table:: Port paths
+
+   ================================ ============ =========================================================
+   Path                             Budget       Left inside the block
+   ================================ ============ =========================================================
+   ``smp_*`` to the input register  330 ps       583 ps for the port buffer, the wire and setup, so the
+                                                 input register stands under the notch's lower edge
+   ``trg_out``, ``trg_rec_*`` out   470 ps       443 ps from the clock edge, so the trigger and record
+                                                 output registers stand by the left edge
+   ``trg_sync``, ``trg_rec_ready``  470 ps       443 ps, into one register stage each
+   ``apb_*``                        4.0 ns       about 3.9 ns of the 8 ns APB period
+   ================================ ============ =========================================================
+
+7.2 Clocks
+----------
+
+The clock tree is rooted at the ``clk`` pin on the notch edge. The
+unit-level clock gates (mask array, trigger, records, crossing path,
+histograms, spectrum) sit near the root and feed the fine-grained gates
+that synthesis infers from register enables, so that the idle load stops
+the large branches. Every gate's enable is ORed with its domain's reset
+and its test enable is ``scan_en``. The macros' clock pins join the
+register tree.
+
+7.3 Power grid
+--------------
+
+Signals route on M1 to M7. The grid uses the M1 and M2 rails of the rows,
+joined by via stacks to M9 straps (0.80 um wide at a 7.2 um pitch), with
+M8 straps (0.24 um at a 4.32 um pitch) joining the M9 straps of each net.
+The macros' M4 supply pins are joined to the M9 straps. The block's
+supply pins are the M9 straps. The static drop is held to 3% per rail at
+full load with the macro powers of section 5.
+
+7.4 Test
+--------
+
+Every flip-flop is a scan flip-flop (SDFH), swapped in after the
+floorplan and stitched by location after the first global placement into
+32 chains of at most 700. Chain 0 holds the 91 flip-flops of the
+``apb_pclk`` domain, and chains 1 to 31 those of ``clk``, so no chain mixes
+the two domains, and no chain ends on a synchronizer's first stage. Each
+scan output is the chain's last flip-flop ANDed with ``scan_en``.
+``scan_en`` is buffered as a tree.

@@ -1,0 +1,72 @@
+========================================================
+Eye-Mask and Jitter Trigger Engine: Design Review Record
+========================================================
+
+1 Scope
+=======
+
+The plan was reviewed against the customer's requirements before any
+design work, by three reviews that took no part in it: ordinary
+operation, limits with errors and mode changes, and the budgets. Each
+review worked concrete cases through the plan and reported only faults
+that it could show with a failing case. Every fault below was checked
+and the plan changed. A row of high severity has a bench run or flow run
+that covers it.
+
+2 Findings
+==========
+
+The table lists each finding with its failing case, its fix and the run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. table:: Review findings
+
+   ==== ======== ============================================================ ============================================================ ==========================
+   Row  Severity Failing case                                                 Fix                                                          Covered by
+   ==== ======== ============================================================ ============================================================ ==========================
+   R1   high     The loop added the TIE to the phase: with the oscillator     TIE is the crossing phase minus the nearest edge, positive   ``cdr_lock``; model self-test
+                 0.1 UI ahead and two crossings a word at kp = 3 the error    when late; phi0 += 16 f - (S >>> kp), f -= S >>> ki.
+                 grew by a quarter each word and the loop settled half a UI
+                 off, every TIE in bins 0 and 127 and every word a mask hit.
+   R2   high     The notch as blockages in a rectangular die gives a 183 x    The hand-off LEF carries the L as an OVERLAP outline with    hand-off LEF check (open)
+                 122 um hand-off LEF with obstructions over the notch, so     no obstruction in the notch; utilization is taken on the L.
+                 the capture block overlaps it and cannot reach the sample
+                 pins.
+   R3   high     Holding the oscillator through a valid-low word left the     A valid-low word is lost signal time: phi0 advances by 16 f  ``mask_alone``, ``cdr_lock``
+                 edges 0.235 UI off at 4 Gb/s: false triggers on a clean eye  with f held and no correction; no crossing across a gap;
+                 and a false TIE cluster.                                     hysteresis restarts disarmed.
+   R4   high     Each spectrum unit reads its state memory every cycle of a   The first two passes of a record read no states; the ended   ``spectrum``, ``apb_reset``
+                 record, so the finish found no read slot for the ended bank  bank is copied into the back frame in those 64 cycles and
+                 with records back to back.                                   finished in place.
+   R5   high     A level handshake with one side reset: a core reset after    Four-phase levels; the core executes only after seeing the   ``core_reset``, ``apb_reset``
+                 the core's acknowledge repeated a write; after an APB reset  request low since its reset; the APB side refuses while the
+                 a cleared acknowledge synchronizer let a transfer complete   synchronized core reset is high and after its own reset
+                 with an old read's data.                                     waits for its acknowledge synchronizer to refill.
+   R6   high     With synchronous resets only, flip-flops behind a clock      Every clock-gate enable, unit-level and inferred, is ORed    ``reset_trigger``; reset simulation
+                 gate that is closed during reset are never reset: unknown    with its domain's reset.
+                 ``apb_irq`` or ``trg_out`` after reset.
+   R7   high     The floor was the mean of all 64 powers, so no bin could     The floor is the mean of the 56 smallest powers, with the 8  ``spectrum``; model self-test
+                 exceed 64 times it: at a ratio of 100 a tone 38 dB over the  largest held in a sorted register during the pass.
+                 noise counted as random jitter.
+   R8   high     Mask-alone power: interpolator, crossings and recovery must  Each evaluator pre-tests the amplitude against its bound's   power of the three loads
+                 run for the phases and the array is clocked in both loads;   minimum and maximum and loads its wide registers only when
+                 an estimate put mask-alone near 66% of full load against     that cannot decide; dividers load only with a crossing;
+                 55%.                                                         per-unit power from the first placed netlist.
+   R9   medium   The record FIFO was written on every hit word and read only  A record passes the FIFO into the output register while the  ``record_burst``
+                 in other cycles: 300 back-to-back hit words with the         FIFO is empty; otherwise writes and reads alternate.
+                 controller ready delivered nothing during the burst and
+                 dropped 44 records.
+   R10  medium   Histograms were never cleared between records, read all      A 128-cycle clear sweep before every record; histogram       ``apb_reset``; gate simulation
+                 ones from a gate-level start, and could be read while the    reads only once the last update is written.
+                 last updates of a record were in flight.
+   R11  medium   ``cycles_per_bin_update`` as record cycles over samples      Defined as 2048 x windows / bin updates from the block's     ``workload``; mutants
+                 read 32.05 for a correct record and 32 for a block whose     own counter: exactly 32 when correct.
+                 second unit never writes.
+   R12  medium   The outline was fixed from the first synthesis and S chosen  The outline is fixed from the synthesis at the chosen S.     floorplan check, run R003
+                 after it: S = 16 adds about 1,000 um2 and puts the starting
+                 utilization near 60%.
+   R13  medium   "A core reset takes effect within three cycles" is one or    The reset acts from the fourth edge after ``rst_n`` falls    ``reset_trigger``
+                 two edges short of a three-stage synchronizer.               (fifth at worst); a trigger in flight may still pulse.
+   R14  medium   The bound's fixed ``>>> 7`` did not match the phase bits     The point phase is 12 bits and the 7 bits under the segment  ``mask_bounds``; model self-test
+                 left below the segment select for S of 4, 8 and 16.          select are ``frac``; lower bits are dropped.
+   ==== ======== ============================================================ ============================================================ ==========================

@@ -1,0 +1,96 @@
+=====================================================
+Eye-Mask and Jitter Trigger Engine: Integration Notes
+=====================================================
+
+1 Block
+=======
+
+The trigger engine is delivered as the hard block ``trigger_engine``,
+one instance per input channel, four on the ASIC. Each instance sits
+beside its channel's ADC capture block, which fills the upper-right
+notch of the block's L-shaped outline, and faces the acquisition
+controller across the die with its left edge.
+
+2 Outline and pins
+==================
+
+Inside the block's own flow the die is the bounding box of the L and the
+notch carries placement and routing blockages on every layer. The
+hand-off LEF gives the L itself as the outline (an OVERLAP polygon) with
+no obstruction in the notch, so the capture block can be placed there and
+reach the sample pins on the notch's lower edge.
+
+.. table:: Pin sides
+
+   ===================================================== ======================
+   Ports                                                 Edge
+   ===================================================== ======================
+   ``smp_data``, ``smp_valid``, ``clk``                  lower edge of the notch
+   ``trg_out``, ``trg_sync``, ``trg_rec_*``              left edge
+   ``apb_*``, ``rst_n``, ``scan_en``, ``scan_in``,       bottom edge
+   ``scan_out``
+   ===================================================== ======================
+
+Signals use M1 to M7 inside the block. The supply pins are the M9 straps
+of VDD and VSS. M8 and M9 carry only the block's power grid.
+
+3 Timing at the boundary
+========================
+
+Every port budget counts from the mean arrival of the port's clock at
+the block's registers, and every port is characterized with a
+``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+.. table:: Port budgets (``func`` mode)
+
+   ================================ ============ ============= ========================================
+   Ports                            Clock        Budget        Reason
+   ================================ ============ ============= ========================================
+   ``smp_data``, ``smp_valid``      ``clk``      input 330 ps  the capture block sits in the notch
+   ``trg_sync``, ``trg_rec_ready``  ``clk``      input 470 ps  the controller is across the die
+   ``trg_out``, ``trg_rec_*``       ``clk``      output 470 ps the controller is across the die
+   ``apb_*``                        ``apb_pclk`` 4.0 ns        half the APB period
+   ``scan_*`` (``shift`` mode)      both clocks  4.0 ns        scan shift at 100 MHz
+   ================================ ============ ============= ========================================
+
+``rst_n`` and ``apb_presetn`` are asynchronous and are synchronized inside
+(three and two stages). The clocks ``clk`` and ``apb_pclk`` are
+asynchronous to each other, and every crossing between them inside the
+block is synchronized. ``trg_sync`` matters at the top
+level: the controller must drive it to all four instances on the same
+``clk`` edge, because it zeroes the timestamps, restarts the windows and,
+with SYNC_NCO set, restarts each oscillator.
+
+4 Latency
+=========
+
+``trg_out`` rises exactly 10 ``clk`` edges after the edge that captures
+the hit word, in every instance, so the controller's pretrigger offset is
+a fixed count. The record of a hit word is on ``trg_rec_data`` from the
+same edge when the record path is empty.
+
+5 Power
+=======
+
+The static IR drop limit of 3% per rail is the block's own share,
+measured from the block's M9 supply pins. The drop of the chip's grid
+down to those pins adds to it, so the top level must hold its own share
+within the chip's total. Macro powers for the drop analysis are 1.5 mW for
+each 1R1W register file, 2.0 mW for each 128x64 and 256x64 single-port
+memory and 0.5 mW for the vertex memory.
+
+6 Test
+======
+
+All flip-flops are scan flip-flops on 32 chains of at most 700 each,
+stitched by location, and no chain mixes the two clock domains. In the
+``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every clock
+gate's test enable is ``scan_en``. ``scan_out`` is 0 while ``scan_en`` is
+0.
+
+7 Hand-off views
+================
+
+The hand-off contains the GDS, the LEF, Liberty views at the slow and
+fast corners, the final netlist, SPEF at each corner and the constraints
+of both modes. ``make handoff`` builds them from a clean checkout.
