@@ -59,7 +59,10 @@ module apb_slave (
     .data_out (irq)
   );
 
-  // Synchronizer refill after reset
+  // New requests wait until the synchronizers hold real samples again after
+  // reset, because their reset value would show a stale acknowledge as low.
+  // The request is then low for three cycles, long enough for the faster
+  // core clock to see it fall.
   logic [1:0] refill;
   logic       sync_filled;
 
@@ -120,7 +123,6 @@ module apb_slave (
     end
   end
 
-  // Request level
   // An abandoned request stays raised until the core answers it, so the
   // handshake always completes its four phases before the next request.
   always_ff @(posedge pclk) begin

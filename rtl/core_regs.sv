@@ -142,18 +142,18 @@ module core_regs
   localparam logic [31:0] ID_VALUE = 32'h5452_4731;
 
   // Counter indices
-  localparam int COUNT_POINTS    = 0;
-  localparam int COUNT_CROSSINGS = 1;
-  localparam int COUNT_DROPPED   = 2;
-  localparam int COUNT_BINS      = 3;
-  localparam int COUNT_HITS      = 4;
-  localparam int COUNT_TRIGGERS  = 5;
-  localparam int COUNT_WRITTEN   = 6;
-  localparam int COUNT_LOST      = 7;
-  localparam int COUNT_TIE_SUM   = 8;
-  localparam int COUNT_TIES      = 9;
-  localparam int COUNT_WINDOWS   = 10;
-  localparam int COUNTERS        = 11;
+  localparam int COUNT_POINTS        = 0;
+  localparam int COUNT_CROSSINGS     = 1;
+  localparam int COUNT_CROSS_DROPPED = 2;
+  localparam int COUNT_BIN_UPDATES   = 3;
+  localparam int COUNT_HIT_WORDS     = 4;
+  localparam int COUNT_TRIGGERS      = 5;
+  localparam int COUNT_REC_WRITTEN   = 6;
+  localparam int COUNT_REC_DROPPED   = 7;
+  localparam int COUNT_TIE_SUM       = 8;
+  localparam int COUNT_TIE_COUNT     = 9;
+  localparam int COUNT_WINDOWS       = 10;
+  localparam int COUNTERS            = 11;
 
   // --------------------------------------------------------------------------
   // Request synchronizer
@@ -473,38 +473,38 @@ module core_regs
   logic [COUNTERS-1:0] counter_clear;
 
   // Increments
-  assign counter_step[COUNT_POINTS]    = 32'd16;
-  assign counter_step[COUNT_CROSSINGS] = 32'(ev_cross_timed);
-  assign counter_step[COUNT_DROPPED]   = 32'(ev_cross_dropped);
-  assign counter_step[COUNT_BINS]      = 32'(ev_bin_updates);
-  assign counter_step[COUNT_HITS]      = 32'd1;
-  assign counter_step[COUNT_TRIGGERS]  = 32'd1;
-  assign counter_step[COUNT_WRITTEN]   = 32'd1;
-  assign counter_step[COUNT_LOST]      = 32'd1;
-  assign counter_step[COUNT_TIE_SUM]   = 32'(signed'(ev_tie_sum));
-  assign counter_step[COUNT_TIES]      = 32'(ev_tie_count);
-  assign counter_step[COUNT_WINDOWS]   = 32'd1;
+  assign counter_step[COUNT_POINTS]        = 32'd16;
+  assign counter_step[COUNT_CROSSINGS]     = 32'(ev_cross_timed);
+  assign counter_step[COUNT_CROSS_DROPPED] = 32'(ev_cross_dropped);
+  assign counter_step[COUNT_BIN_UPDATES]   = 32'(ev_bin_updates);
+  assign counter_step[COUNT_HIT_WORDS]     = 32'd1;
+  assign counter_step[COUNT_TRIGGERS]      = 32'd1;
+  assign counter_step[COUNT_REC_WRITTEN]   = 32'd1;
+  assign counter_step[COUNT_REC_DROPPED]   = 32'd1;
+  assign counter_step[COUNT_TIE_SUM]       = 32'(signed'(ev_tie_sum));
+  assign counter_step[COUNT_TIE_COUNT]     = 32'(ev_tie_count);
+  assign counter_step[COUNT_WINDOWS]       = 32'd1;
 
   // Load enables
-  assign counter_event[COUNT_POINTS]    = ev_word_tested;
-  assign counter_event[COUNT_CROSSINGS] = |ev_cross_timed;
-  assign counter_event[COUNT_DROPPED]   = |ev_cross_dropped;
-  assign counter_event[COUNT_BINS]      = |ev_bin_updates;
-  assign counter_event[COUNT_HITS]      = ev_hit_word;
-  assign counter_event[COUNT_TRIGGERS]  = ev_trigger;
-  assign counter_event[COUNT_WRITTEN]   = ev_rec_written;
-  assign counter_event[COUNT_LOST]      = ev_rec_dropped;
-  assign counter_event[COUNT_TIE_SUM]   = |ev_tie_sum;
-  assign counter_event[COUNT_TIES]      = |ev_tie_count;
-  assign counter_event[COUNT_WINDOWS]   = ev_window;
+  assign counter_event[COUNT_POINTS]        = ev_word_tested;
+  assign counter_event[COUNT_CROSSINGS]     = |ev_cross_timed;
+  assign counter_event[COUNT_CROSS_DROPPED] = |ev_cross_dropped;
+  assign counter_event[COUNT_BIN_UPDATES]   = |ev_bin_updates;
+  assign counter_event[COUNT_HIT_WORDS]     = ev_hit_word;
+  assign counter_event[COUNT_TRIGGERS]      = ev_trigger;
+  assign counter_event[COUNT_REC_WRITTEN]   = ev_rec_written;
+  assign counter_event[COUNT_REC_DROPPED]   = ev_rec_dropped;
+  assign counter_event[COUNT_TIE_SUM]       = |ev_tie_sum;
+  assign counter_event[COUNT_TIE_COUNT]     = |ev_tie_count;
+  assign counter_event[COUNT_WINDOWS]       = ev_window;
 
   // Clears
   always_comb begin
-    counter_clear                  = {COUNTERS{clear_command}};
-    counter_clear[COUNT_BINS]      = clear_command | start_command;
-    counter_clear[COUNT_TIE_SUM]   = clear_command | start_command;
-    counter_clear[COUNT_TIES]      = clear_command | start_command;
-    counter_clear[COUNT_WINDOWS]   = clear_command | start_command;
+    counter_clear                    = {COUNTERS{clear_command}};
+    counter_clear[COUNT_BIN_UPDATES] = clear_command | start_command;
+    counter_clear[COUNT_TIE_SUM]     = clear_command | start_command;
+    counter_clear[COUNT_TIE_COUNT]   = clear_command | start_command;
+    counter_clear[COUNT_WINDOWS]     = clear_command | start_command;
   end
 
   always_ff @(posedge clk) begin
@@ -542,14 +542,14 @@ module core_regs
       MASK_CTRL:     register_data = {29'd0, cfg_mask_ctrl};
       POINTS_TESTED: register_data = counter[COUNT_POINTS];
       CROSSINGS:     register_data = counter[COUNT_CROSSINGS];
-      CROSS_DROPPED: register_data = counter[COUNT_DROPPED];
-      BIN_UPDATES:   register_data = counter[COUNT_BINS];
-      HIT_WORDS:     register_data = counter[COUNT_HITS];
+      CROSS_DROPPED: register_data = counter[COUNT_CROSS_DROPPED];
+      BIN_UPDATES:   register_data = counter[COUNT_BIN_UPDATES];
+      HIT_WORDS:     register_data = counter[COUNT_HIT_WORDS];
       TRIGGERS:      register_data = counter[COUNT_TRIGGERS];
-      REC_WRITTEN:   register_data = counter[COUNT_WRITTEN];
-      REC_DROPPED:   register_data = counter[COUNT_LOST];
+      REC_WRITTEN:   register_data = counter[COUNT_REC_WRITTEN];
+      REC_DROPPED:   register_data = counter[COUNT_REC_DROPPED];
       TIE_SUM:       register_data = counter[COUNT_TIE_SUM];
-      TIE_COUNT:     register_data = counter[COUNT_TIES];
+      TIE_COUNT:     register_data = counter[COUNT_TIE_COUNT];
       WINDOWS:       register_data = counter[COUNT_WINDOWS];
       NCO_PHASE:     register_data = {8'd0, nco_phase};
       NCO_FREQ_NOW:  register_data = {8'd0, nco_freq};
