@@ -32,6 +32,15 @@ GLOBAL_PLACE := $(BUILD)/place/3_1_global_place.odb
 SCAN_STITCH  := $(BUILD)/place/3_2_scan_stitch.odb
 DETAIL_PLACE := $(BUILD)/place/3_3_detail_place.odb
 PICTURE      := $(BUILD)/place/$(DESIGN)_placed.png
+CLOCK_TREE   := $(BUILD)/cts/4_1_cts.odb
+GLOBAL_ROUTE := $(BUILD)/route/5_1_grt.odb
+DETAIL_ROUTE := $(BUILD)/route/5_2_drt.odb
+ECO          := $(BUILD)/route/5_3_eco.odb
+FINAL        := $(BUILD)/final/6_1_final.odb
+FINAL_DEF    := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS    := $(BUILD)/final/$(DESIGN).gds
+LAYOUT_IMAGE := $(BUILD)/$(DESIGN).png
+HANDOFF      := $(BUILD)/handoff
 
 .DEFAULT_GOAL := all
 
@@ -39,13 +48,23 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: all synth floorplan place ci check checks check_floorplan test_check_floorplan eqcheck early picture clean
+.PHONY: cts route eco final gds handoff layout_picture
 
-all: place
+all: final gds layout_picture
 
 synth:     $(SYNTH)
 floorplan: $(POWER_GRID)
 place:     $(DETAIL_PLACE) $(REPORTS)/3_3_detail_place.timing.txt $(REPORTS)/3_3_detail_place.floorplan.txt $(PICTURE)
 picture:   $(PICTURE)
+cts:       $(CLOCK_TREE)
+route:     $(DETAIL_ROUTE)
+eco:       $(ECO)
+final:     $(FINAL) $(REPORTS)/6_1_final.floorplan.txt
+gds:       $(FINAL_GDS)
+handoff:   $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
+           $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+           $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+layout_picture: $(LAYOUT_IMAGE)
 
 # CI: the flow through global placement and scan stitching, its checks, and
 # the proof of its netlist against the RTL
@@ -57,7 +76,8 @@ check:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/hash \
-	       $(BUILD)/logs $(BUILD)/reports $(BUILD)/eqcheck
+	       $(BUILD)/logs $(BUILD)/reports $(BUILD)/eqcheck \
+	       $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(HANDOFF) $(LAYOUT_IMAGE)
 
 # ------------------------------------------------------------------------------
 # Content of the inputs
@@ -85,6 +105,14 @@ INPUTS_detail_place := $(SCAN_STITCH) $(SDC_FUNC) $(SETTINGS) flow/detail_place.
 INPUTS_reports      := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/reports.tcl
 INPUTS_checks       := $(SCAN_STITCH) $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) flow/checks.tcl
 INPUTS_picture      := $(DETAIL_PLACE) flow/picture.tcl
+INPUTS_cts          := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/clock_tree.tcl flow/stage_reports.tcl
+INPUTS_grt          := $(CLOCK_TREE) $(SDC_FUNC) $(SETTINGS) flow/global_route.tcl flow/stage_reports.tcl
+INPUTS_drt          := $(GLOBAL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/detail_route.tcl flow/stage_reports.tcl
+INPUTS_eco          := $(DETAIL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/eco.tcl flow/stage_reports.tcl
+INPUTS_final        := $(ECO) $(SDC_FUNC) $(SETTINGS) flow/final.tcl
+INPUTS_gds          := $(FINAL) scripts/merge_gds.py
+INPUTS_image        := $(FINAL) flow/layout_picture.tcl
+INPUTS_handoff      := $(FINAL) $(SDC_FUNC) $(SETTINGS) flow/handoff.tcl
 INPUTS_eqcheck      := $(SCAN_STITCH) $(SYNTH) $(RTL) tools/eqcheck.yaml
 
 # ------------------------------------------------------------------------------
@@ -133,6 +161,78 @@ $(PICTURE): $(BUILD)/hash/picture.sha256
 	$(draw)
 
 # ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+$(CLOCK_TREE): $(BUILD)/hash/cts.sha256
+	$(call layout,clock_tree,$(DETAIL_PLACE),$(SDC_FUNC))
+
+$(GLOBAL_ROUTE): $(BUILD)/hash/grt.sha256
+	$(call layout,global_route,$(CLOCK_TREE),$(SDC_FUNC))
+
+$(DETAIL_ROUTE): $(BUILD)/hash/drt.sha256
+	$(call layout,detail_route,$(GLOBAL_ROUTE),$(SDC_FUNC))
+
+$(ECO): $(BUILD)/hash/eco.sha256
+	$(call layout,eco,$(DETAIL_ROUTE),$(SDC_FUNC))
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+$(FINAL): $(BUILD)/hash/final.sha256
+	$(call layout,final,$(ECO),$(SDC_FUNC))
+
+# Signals on M1 to M7 and supply straps on M8 and M9, with the floorplan targets
+$(REPORTS)/6_1_final.floorplan.txt: $(FINAL) $(MACROS) scripts/check_floorplan.py flow/settings.tcl
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --def $(FINAL_DEF) --floorplan-def $(MACROS:.odb=.def) > $@.new; \
+	status=$$?; cat $@.new; \
+	if [ $$status -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
+
+$(FINAL_GDS): $(BUILD)/hash/gds.sha256
+	$(call timed,gds,klayout -zz -r scripts/merge_gds.py -rd design=$(FINAL_DEF) -rd output=$@ \
+	  -rd platform=$(PLATFORM_DIR))
+
+$(LAYOUT_IMAGE): $(BUILD)/hash/image.sha256
+	$(call timed,layout_picture,QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ \
+	  openroad -exit -no_init flow/layout_picture.tcl)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views are timed without the port driver, which the top level supplies
+MODEL_SDC    := $(BUILD)/final/$(DESIGN)_func_model.sdc
+
+$(MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Each corner's timing view and parasitics come from a session of their own
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/hash/handoff.sha256 $(MODEL_SDC)
+	@mkdir -p $(HANDOFF)
+	$(call timed,handoff_$*,FLOW_IN=$(FINAL) FLOW_SDC=$(MODEL_SDC) FLOW_OUT=$(HANDOFF) FLOW_CORNER=$* \
+	  FLOW_REPORTS=$(REPORTS) $(LAYOUT) flow/handoff.tcl)
+
+# The abstract, rewritten with the L outline and an open notch
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_slow.lib scripts/handoff_lef.py
+	python3 scripts/handoff_lef.py --def $(FINAL_DEF) \
+	  --abstract $(BUILD)/final/$(DESIGN)_abstract.lef --output $@
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(FINAL)
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL_DEF:.def=.v) $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -169,3 +269,132 @@ eqcheck: $(BUILD)/eqcheck/passed
 # Early sign-off on the stitched placement
 early: $(SCAN_STITCH)
 	signoff run signoff/$(DESIGN).toml --early $(SCAN_STITCH:.odb=.def)
+
+# ------------------------------------------------------------------------------
+# Power, clock gating, scan and reset on the netlist
+# ------------------------------------------------------------------------------
+
+include tools/power.mk
+
+.PHONY: power clock_gating scan_sim reset_sim test_power test_clock_gating test_scan_sim test_reset_sim
+
+# The final netlist and database once they exist, else the placed ones; they
+# are read here and never built
+VERIFY_BUILD   ?= $(BUILD)/verify
+FINAL_NETLIST  := $(FINAL_DEF:.def=.v)
+VERIFY_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/place/3_3_detail_place.v)
+VERIFY_DB      ?= $(if $(filter $(FINAL_NETLIST),$(VERIFY_NETLIST)),$(FINAL),$(VERIFY_NETLIST:.v=.odb))
+SCAN_REPORT    ?= $(REPORTS)/scan_chains.txt
+
+NETLIST_CELLS  := $(VERIFY_BUILD)/cells/cells_L.v $(VERIFY_BUILD)/cells/cells_SL.v
+CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x28,\
+                    $(PLATFORM_DIR)/lef/$(macro).lef)
+POWER_LOADS    := workload idle mask_alone
+POWER_DIR      := $(VERIFY_BUILD)/power
+SCAN_DIR       := $(VERIFY_BUILD)/scan
+RESET_DIR      := $(VERIFY_BUILD)/reset
+
+$(VERIFY_BUILD)/cells/cells_%.v: $(STDCELL_MODELS)
+	$(call cell_models,$*)
+
+# ------------------------------------------------------------------------------
+# Power of the three loads
+# ------------------------------------------------------------------------------
+
+.PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.saif $(POWER_DIR)/%.pins.saif
+
+# The whole run must pass; it gives the load window
+$(POWER_DIR)/%.log: $(VERIFY_NETLIST) $(NETLIST_CELLS) $(MACRO_MODELS) $(BENCH_SOURCES) tests/cases/%.hex
+	@mkdir -p $(@D)
+	$(call netlist_bench,$*,$(VERIFY_NETLIST),$@.new); \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $@.new | tail -1); \
+	if [ "$$verdict" != "BENCH PASS" ]; then tail -20 $@.new; echo "FAIL power: the $* run fails on the netlist"; exit 1; fi
+	mv $@.new $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.log
+	begin=$$(awk '$$1 == "FIGURE" && $$2 == "load_begin_ns" { printf "%d", $$3 * 1000 }' $<); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "load_end_ns" { printf "%d", $$3 * 1000 }' $<); \
+	if [ -z "$$begin" ] || [ -z "$$end" ]; then echo "FAIL power: no load window in $<"; exit 1; fi; \
+	rm -f $@; \
+	$(call load_activity,$*,$(VERIFY_NETLIST),$(@:.saif=.activity.log),$@,$$begin,$$end); \
+	if [ ! -s $@ ]; then tail -20 $(@:.saif=.activity.log); echo "FAIL power: no activity from the $* run"; exit 1; fi
+
+$(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.saif scripts/activity_pins.py scripts/netlist.py
+	python3 scripts/activity_pins.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --activity $< --scope $(BENCH_TOP)/dut --output $@
+
+$(POWER_DIR)/%.instances.json: $(POWER_DIR)/%.pins.saif flow/power.tcl
+	$(call power_analysis,$(VERIFY_DB),$<,$(POWER_DIR)/$*)
+
+power: $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).instances.json) scripts/power_report.py
+	python3 scripts/power_report.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --folder $(POWER_DIR) --output $(POWER_DIR)/power.txt
+
+# Without its activity file the power run must fail
+test_power:
+	@mkdir -p $(POWER_DIR)/missing
+	@rm -f $(POWER_DIR)/missing/none.saif
+	@if python3 scripts/activity_pins.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --activity $(POWER_DIR)/missing/none.saif --scope $(BENCH_TOP)/dut --output $(POWER_DIR)/missing/none.pins.saif; then \
+	  echo "the activity step passed without an activity file"; exit 1; fi
+	@if $(call power_analysis,$(VERIFY_DB),$(POWER_DIR)/missing/none.saif,$(POWER_DIR)/missing/none); then \
+	  echo "the power run passed without an activity file"; exit 1; fi
+	@echo "PASS test_power: both steps fail without an activity file"
+
+# ------------------------------------------------------------------------------
+# Clock gating
+# ------------------------------------------------------------------------------
+
+clock_gating: $(VERIFY_NETLIST) scripts/clock_gating.py
+	python3 scripts/clock_gating.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS))
+
+test_clock_gating:
+	@if python3 scripts/clock_gating.py --netlist tests/cases/clock_gating_bad/netlist.v $(addprefix --lef ,$(CELL_LEFS)); then \
+	  echo "the clock gating check passed a netlist with too few gated flops"; exit 1; fi
+	@echo "PASS test_clock_gating: the check fails on too few gated flops"
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# Chain lengths of the stitching, one a line in chain order
+$(SCAN_DIR)/chains.hex: $(SCAN_REPORT)
+	@mkdir -p $(@D)
+	awk 'NR > 1 { flops[$$1] = $$3 } END { for (chain = 0; chain < 32; chain++) printf "%x\n", flops[chain] }' $< > $@
+
+scan_sim: $(VERIFY_NETLIST) $(SCAN_DIR)/chains.hex $(NETLIST_CELLS) tests/scan/scan_tb.sv
+	$(call scan_shift,$(VERIFY_NETLIST),$(SCAN_DIR)/chains.hex,$(SCAN_DIR)/scan_sim.log); \
+	grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/scan_sim.log; grep -q '^PASS scan_sim' $(SCAN_DIR)/scan_sim.log
+
+# A copy of the netlist whose last flop of chain 1 takes a constant for its scan input
+test_scan_sim: $(VERIFY_NETLIST) $(SCAN_DIR)/chains.hex $(NETLIST_CELLS) tests/scan/scan_tb.sv
+	last=$$(awk '$$1 == 1 { print $$NF }' $(SCAN_REPORT) | sed 's/\\\([][]\)/\1/g'); \
+	name="\\$$last " awk 'index($$0, ENVIRON["name"]) { inside = 1 } \
+	  inside && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); inside = 0 } { print }' $(VERIFY_NETLIST) > $(SCAN_DIR)/broken.v
+	@if cmp -s $(VERIFY_NETLIST) $(SCAN_DIR)/broken.v; then echo "no scan connection was cut"; exit 1; fi
+	@$(call scan_shift,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/chains.hex,$(SCAN_DIR)/broken.log); \
+	grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/broken.log; \
+	if grep -q '^PASS scan_sim' $(SCAN_DIR)/broken.log; then echo "the scan simulation passed a broken chain"; exit 1; fi
+	@echo "PASS test_scan_sim: the simulation fails on a cut chain"
+
+# ------------------------------------------------------------------------------
+# Reset in four states
+# ------------------------------------------------------------------------------
+
+reset_sim: $(VERIFY_NETLIST) $(RTL) $(NETLIST_CELLS) tests/reset/reset_tb.sv
+	@mkdir -p $(RESET_DIR)
+	$(call reset_run,$(RTL),$(RESET_DIR)/rtl.log); grep -E '^(PASS|FAIL) ' $(RESET_DIR)/rtl.log
+	$(call reset_run,$(VERIFY_NETLIST),$(RESET_DIR)/netlist.log); grep -E '^(PASS|FAIL) ' $(RESET_DIR)/netlist.log
+	grep -q '^PASS reset_sim' $(RESET_DIR)/rtl.log && grep -q '^PASS reset_sim' $(RESET_DIR)/netlist.log
+
+# A copy of the RTL whose trigger output register has lost its reset
+test_reset_sim: $(RTL) $(NETLIST_CELLS) tests/reset/reset_tb.sv
+	@mkdir -p $(RESET_DIR)/broken
+	sed "/^ *trg_out *<= *1'b0;/d" rtl/trigger_unit.sv > $(RESET_DIR)/broken/trigger_unit.sv
+	@if cmp -s rtl/trigger_unit.sv $(RESET_DIR)/broken/trigger_unit.sv; then echo "no reset was removed"; exit 1; fi
+	@$(call reset_run,$(filter-out rtl/trigger_unit.sv,$(RTL)) $(RESET_DIR)/broken/trigger_unit.sv,$(RESET_DIR)/broken.log); \
+	grep -E '^(PASS|FAIL) ' $(RESET_DIR)/broken.log; \
+	if grep -q '^PASS reset_sim' $(RESET_DIR)/broken.log; then echo "the reset simulation passed a missing reset"; exit 1; fi
+	@echo "PASS test_reset_sim: the simulation fails on a missing reset"

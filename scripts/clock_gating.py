@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# clock_gating.py
+# Share of flops behind clock gates in a netlist
+# ------------------------------------------------------------------------------
+
+import argparse
+import sys
+from collections import Counter
+
+from netlist import FLOPS, GATES, INVERTERS, REPEATERS, Netlist, read_directions
+
+# Target of the specification
+GATED_SHARE = 0.90
+
+
+def clock_source(netlist, net):
+    """What drives a clock pin, seen through repeaters and inverters."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        instance, _ = netlist.driver.get(net, (None, None))
+        if instance is None:
+            return "port" if net in netlist.ports else "undriven"
+        if GATES.match(instance.master):
+            return "gate"
+        if not (REPEATERS.match(instance.master) or INVERTERS.match(instance.master) or instance.master == "assign"):
+            return "logic"
+        net = netlist.input_nets(instance)[0]
+    return "loop"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        netlist = Netlist(arguments.netlist, read_directions(arguments.lef))
+    except (OSError, ValueError) as error:
+        print(f"FAIL clock_gating: {error}")
+        return 1
+
+    flops = [instance for instance in netlist.instances.values() if FLOPS.match(instance.master)]
+    if not flops:
+        print(f"FAIL clock_gating: no flops in {arguments.netlist}")
+        return 1
+
+    sources = Counter()
+    ungated = Counter()
+    for flop in flops:
+        source = clock_source(netlist, flop.pins["CLK"][0])
+        sources[source] += 1
+        if source != "gate":
+            ungated[flop.name.split(".")[0]] += 1
+
+    share = sources["gate"] / len(flops)
+    print(f"Netlist {arguments.netlist}")
+    for source, count in sorted(sources.items()):
+        print(f"  clocked from {source:<9} {count:6d}")
+    for prefix, count in ungated.most_common():
+        print(f"  ungated in {prefix:<20} {count:6d}")
+    verdict = "PASS" if share >= GATED_SHARE else "FAIL"
+    print(f"{verdict} clock_gating: {sources['gate']} of {len(flops)} flops ({100 * share:.1f}%) "
+          f"behind clock gates, target {100 * GATED_SHARE:.0f}%")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
