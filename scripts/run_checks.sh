@@ -36,7 +36,7 @@ signoff_verdict() {
   signoff run signoff/trigger_engine.toml "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $expected"
 }
 
-run_check bench          signoff_verdict PARTIAL --only lock,design,bench --out build/signoff/bench
+run_check bench          signoff_verdict PARTIAL --only lock,design,bench,mutants,coverage --out build/signoff/bench
 run_check model          python3 -m model.selftest
 run_check flow           make ci
 run_check early          signoff_verdict PARTIAL --early build/place/3_2_scan_stitch.def --out build/signoff/early

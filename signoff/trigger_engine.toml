@@ -69,5 +69,24 @@ reason = "asynchronous reset pins, each released through its own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.hs_req", "u_regs.hs_ack", "u_regs.irq_level"]
-reason = "handshake request and acknowledge levels and the interrupt level"
+from   = ["u_apb.hs_req", "u_regs.hs_ack", "u_regs.irq_level", "u_core_reset.stage[2]"]
+reason = "handshake request and acknowledge levels, the interrupt level and the core reset level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hs_write", "u_apb.request_addr", "u_apb.request_wdata"]
+reason = "held while the request is raised; the core captures them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hs_err", "u_regs.hs_rdata"]
+reason = "held while the acknowledge is raised; the APB side takes them only after its synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "transfers are whole words, and no register or vertex word uses write data bits 31:28"
