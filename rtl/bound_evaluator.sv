@@ -11,20 +11,22 @@ module bound_evaluator
   input  logic                               clk,
 
   // Word at edge 4
-  input  logic                               tested_4,
+  input  logic                               needed_4,
   input  logic [SAMPLE_BITS-1:0]             amplitude_4,
   input  logic [SAMPLE_BITS:0]               bound_min,
   input  logic [SAMPLE_BITS:0]               bound_max,
+  output logic                               decided_4,
+  output logic                               result_4,
 
   // Word at edge 5
-  input  logic                               tested_5,
+  input  logic                               needed_5,
   input  logic [SEG_BITS-1:0]                segment_5,
   input  logic [6:0]                         fraction_5,
   input  logic [SEGMENTS*BOUND_BITS-1:0]     table_base,
   input  logic [SEGMENTS*(BOUND_BITS+1)-1:0] table_delta,
 
   // Word at edge 6
-  input  logic                               tested_6,
+  input  logic                               needed_6,
   input  logic [SAMPLE_BITS-1:0]             amplitude_6,
 
   // Word at edge 7
@@ -38,8 +40,6 @@ module bound_evaluator
   logic signed [SAMPLE_BITS:0] amplitude;
   logic signed [SAMPLE_BITS:0] lowest;
   logic signed [SAMPLE_BITS:0] highest;
-  logic                        pretest_decided;
-  logic                        pretest_result;
 
   assign amplitude = (SAMPLE_BITS+1)'($signed(amplitude_4));
   assign lowest    = $signed(bound_min);
@@ -49,11 +49,11 @@ module bound_evaluator
   // comparison is known without the segment and compare stages.
   always_comb begin
     if (BELOW) begin
-      pretest_decided = (amplitude < lowest) | (amplitude >= highest);
-      pretest_result  = amplitude < lowest;
+      decided_4 = (amplitude < lowest) | (amplitude >= highest);
+      result_4  = amplitude < lowest;
     end else begin
-      pretest_decided = (amplitude > highest) | (amplitude <= lowest);
-      pretest_result  = amplitude > highest;
+      decided_4 = (amplitude > highest) | (amplitude <= lowest);
+      result_4  = amplitude > highest;
     end
   end
 
@@ -66,21 +66,21 @@ module bound_evaluator
   logic result_7;
 
   always_ff @(posedge clk) begin
-    if (tested_4) begin
-      decided_5 <= pretest_decided;
-      result_5  <= pretest_result;
+    if (needed_4) begin
+      decided_5 <= decided_4;
+      result_5  <= result_4;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tested_5) begin
+    if (needed_5) begin
       decided_6 <= decided_5;
       result_6  <= result_5;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tested_6) begin
+    if (needed_6) begin
       decided_7 <= decided_6;
       result_7  <= result_6;
     end
@@ -94,7 +94,7 @@ module bound_evaluator
   logic [6:0]          fraction_6;
 
   always_ff @(posedge clk) begin
-    if (tested_5 & ~decided_5) begin
+    if (needed_5 & ~decided_5) begin
       segment_6  <= segment_5;
       fraction_6 <= fraction_5;
     end
@@ -132,7 +132,7 @@ module bound_evaluator
   end
 
   always_ff @(posedge clk) begin
-    if (tested_6 & ~decided_6) begin
+    if (needed_6 & ~decided_6) begin
       compare_7 <= BELOW ? ~margin[21] : margin[21];
     end
   end

@@ -5,6 +5,7 @@
 
 module crossing_detect (
   input  logic         clk,
+  input  logic         cdr_clk,
   input  logic         rst,
   input  logic         cfg_cdr_en,
   input  logic [9:0]   cfg_thr,
@@ -69,6 +70,7 @@ module crossing_detect (
   logic [15:0]         rise_arm;
   logic [15:0]         fall_arm;
   logic [15:0]         crossing;
+  logic [15:0]         point_kept;
 
   logic                word_examined;
   logic                rise_state;
@@ -94,6 +96,8 @@ module crossing_detect (
   // Configuration
   // --------------------------------------------------------------------------
 
+  // On the free-running clock, so that the settings follow every change
+  // while the unit clock is stopped between words.
   always_ff @(posedge clk) begin
     if (rst) begin
       enabled <= 1'b0;
@@ -149,7 +153,7 @@ module crossing_detect (
                   | (fall_candidate & {fall_arm[14:0], fall_carry});
 
   // Word registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cdr_clk) begin
     if (rst) begin
       word_examined  <= 1'b0;
       word_crossings <= '0;
@@ -159,14 +163,30 @@ module crossing_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cdr_clk) begin
     if (examine) begin
       rise_state     <= rise_arm[15];
       fall_state     <= fall_arm[15];
-      word_points    <= pt_data;
       previous_point <= word_points[159:150];
-      word_above     <= at_or_above;
       word_threshold <= threshold;
+    end
+  end
+
+  // Point k feeds only the intervals k and k + 1, so it is kept for a
+  // crossing in either; point 15 also starts the next word.
+  always_comb begin
+    for (int k = 0; k < 15; k++) begin
+      point_kept[k] = examine & (crossing[k] | crossing[k+1]);
+    end
+    point_kept[15] = examine;
+  end
+
+  always_ff @(posedge cdr_clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (point_kept[k]) begin
+        word_points[10*k +: 10] <= pt_data[10*k +: 10];
+        word_above[k]           <= at_or_above[k];
+      end
     end
   end
 
@@ -238,7 +258,7 @@ module crossing_detect (
   end
 
   // Lane registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cdr_clk) begin
     if (rst) begin
       lane_valid   <= '0;
       word_dropped <= '0;
@@ -250,7 +270,7 @@ module crossing_detect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cdr_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (|select[l]) begin
         lane_index[4*l +: 4] <= index[l];
@@ -260,6 +280,6 @@ module crossing_detect (
     end
   end
 
-  assign busy = enabled | word_examined | lane_valid[0];
+  assign busy = word_examined | lane_valid[0];
 
 endmodule

@@ -45,6 +45,8 @@ module front_end (
   logic        word_valid;
   logic        word_ts0;
   logic        next_ts0;
+  logic        data_clk;
+  logic        interpolator_busy;
 
   logic        cdr_clk;
   logic        cdr_enable;
@@ -68,8 +70,19 @@ module front_end (
   // Input register and interpolator
   // --------------------------------------------------------------------------
 
+  // Data registers run from an arriving valid word until the last one
+  // leaves the interpolator, since they load only with valid words; the
+  // valid and marker bits stay on the free-running clock.
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (smp_valid | word_valid | interpolator_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   input_stage u_input (
     .clk        (clk),
+    .data_clk   (data_clk),
     .rst        (rst),
     .smp_data   (smp_data),
     .smp_valid  (smp_valid),
@@ -81,6 +94,7 @@ module front_end (
 
   interpolator u_interpolator (
     .clk        (clk),
+    .data_clk   (data_clk),
     .rst        (rst),
     .word_data  (word_data),
     .word_valid (word_valid),
@@ -88,14 +102,17 @@ module front_end (
     .next_ts0   (next_ts0),
     .pt_data    (pt_data),
     .pt_valid   (pt_valid),
-    .pt_ts0     (pt_ts0)
+    .pt_ts0     (pt_ts0),
+    .busy       (interpolator_busy)
   );
 
   // --------------------------------------------------------------------------
   // Clock recovery clock gate
   // --------------------------------------------------------------------------
 
-  assign cdr_enable = cfg_cdr_en | crossing_busy | (|divider_busy) | recovery_busy | rst;
+  // Opens with each word at edge 3 and stays open while a crossing is
+  // timed; the oscillator and settings stay on the free-running clock.
+  assign cdr_enable = pt_valid | crossing_busy | (|divider_busy) | recovery_busy | rst;
 
   clock_gate u_cdr_gate (
     .clk         (clk),
@@ -109,7 +126,8 @@ module front_end (
   // --------------------------------------------------------------------------
 
   crossing_detect u_crossing (
-    .clk              (cdr_clk),
+    .clk              (clk),
+    .cdr_clk          (cdr_clk),
     .rst              (rst),
     .cfg_cdr_en       (cfg_cdr_en),
     .cfg_thr          (cfg_thr),

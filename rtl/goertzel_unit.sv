@@ -60,6 +60,55 @@ module goertzel_unit #(
   assign write_valid = state_valid;
 
   // --------------------------------------------------------------------------
+  // Zero banks
+  // --------------------------------------------------------------------------
+
+  // A pass with x = 0 over states that are all zero leaves them zero, so its
+  // updates are counted but nothing is loaded or written. A bank marked zero
+  // reads as zero, whatever older states its memory still holds.
+  logic [1:0] zero_bank;
+  logic       operands_zero;
+  logic       issue_skip;
+
+  assign operands_zero = issue_read ? zero_bank[bank] : (~issue_seed | (seed_x == '0));
+  assign issue_skip    = operands_zero & (issue_x == '0);
+
+  // Set or cleared as the last slot issues, so it holds through each pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      zero_bank <= '0;
+    end else if (issue_valid & (issue_slot == 5'd31)) begin
+      zero_bank[bank] <= issue_skip;
+    end
+  end
+
+  // Slots that do work
+  logic fetch_work;
+  logic operand_work;
+  logic partial_work;
+  logic product_work;
+  logic total_work;
+  logic state_work;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_work   <= 1'b0;
+      operand_work <= 1'b0;
+      partial_work <= 1'b0;
+      product_work <= 1'b0;
+      total_work   <= 1'b0;
+      state_work   <= 1'b0;
+    end else begin
+      fetch_work   <= issue_valid & ~issue_skip;
+      operand_work <= fetch_work;
+      partial_work <= operand_work;
+      product_work <= partial_work;
+      total_work   <= product_work;
+      state_work   <= total_work;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Fetch stage
   // --------------------------------------------------------------------------
 
@@ -69,9 +118,9 @@ module goertzel_unit #(
   logic [11:0] fetch_x;
 
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
+    if (issue_valid & ~issue_skip) begin
       fetch_slot <= issue_slot;
-      fetch_read <= issue_read;
+      fetch_read <= issue_read & ~zero_bank[bank];
       fetch_seed <= issue_seed;
       fetch_x    <= issue_x;
     end
@@ -94,7 +143,7 @@ module goertzel_unit #(
   );
 
   always_ff @(posedge clk) begin
-    if (fetch_valid) begin
+    if (fetch_work) begin
       operand_coefficient <= coefficient;
       operand_x           <= fetch_x;
       operand_slot        <= fetch_slot;
@@ -124,7 +173,7 @@ module goertzel_unit #(
   logic [4:0]         partial_slot;
 
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
+    if (operand_work) begin
       partial_low        <= 34'(operand_coefficient * $signed({1'b0, operand_s1[15:0]}));
       partial_high       <= 34'(operand_coefficient * $signed(operand_s1[31:16]));
       partial_difference <= 33'(operand_x) - 33'(operand_s2);
@@ -147,7 +196,7 @@ module goertzel_unit #(
   logic [4:0]         product_slot;
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
+    if (partial_work) begin
       product_high       <= partial_high + (partial_low >>> 16);
       product_round      <= partial_low[15] & (~partial_negative | (partial_low[14:0] != '0));
       product_difference <= partial_difference;
@@ -165,7 +214,7 @@ module goertzel_unit #(
   logic [4:0]         total_slot;
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
+    if (product_work) begin
       total      <= 35'(product_high) + 35'(product_difference) + 35'(product_round);
       total_s1   <= product_s1;
       total_slot <= product_slot;
@@ -181,7 +230,7 @@ module goertzel_unit #(
   logic [4:0]         state_slot;
 
   always_ff @(posedge clk) begin
-    if (total_valid) begin
+    if (total_work) begin
       if (total > 35'sh0_7fff_ffff) begin
         state_s0 <= 32'sh7fff_ffff;
       end else if (total < -35'sh0_8000_0000) begin
@@ -198,20 +247,33 @@ module goertzel_unit #(
   // State memory
   // --------------------------------------------------------------------------
 
-  logic       memory_read;
-  logic [5:0] memory_read_addr;
+  logic        memory_read;
+  logic [5:0]  memory_read_addr;
+  logic [63:0] memory_data;
+  logic        read_zero;
 
-  assign memory_read      = (issue_valid & issue_read) | copy_read;
+  assign memory_read      = (issue_valid & issue_read & ~zero_bank[bank]) | copy_read;
   assign memory_read_addr = copy_read ? copy_addr : {bank, issue_slot};
 
   sram_1r1w_64x64 u_states (
     .clk          (clk),
     .read_enable  (memory_read),
     .read_addr    (memory_read_addr),
-    .read_data    (state_data),
-    .write_enable (state_valid),
+    .read_data    (memory_data),
+    .write_enable (state_work),
     .write_addr   ({bank, state_slot}),
     .write_data   ({state_s0, state_s1})
   );
+
+  // Copy of a zero bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_zero <= 1'b0;
+    end else if (memory_read) begin
+      read_zero <= copy_read & zero_bank[copy_addr[5]];
+    end
+  end
+
+  assign state_data = read_zero ? '0 : memory_data;
 
 endmodule

@@ -5,6 +5,7 @@
 
 module input_stage (
   input  logic        clk,
+  input  logic        data_clk,
   input  logic        rst,
   input  logic [79:0] smp_data,
   input  logic        smp_valid,
@@ -33,7 +34,7 @@ module input_stage (
   end
 
   // Samples
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (smp_valid) begin
       word_data <= smp_data;
     end

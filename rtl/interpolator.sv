@@ -5,6 +5,7 @@
 
 module interpolator (
   input  logic         clk,
+  input  logic         data_clk,
   input  logic         rst,
   input  logic [79:0]  word_data,
   input  logic         word_valid,
@@ -12,7 +13,8 @@ module interpolator (
   output logic         next_ts0,
   output logic [159:0] pt_data,
   output logic         pt_valid,
-  output logic         pt_ts0
+  output logic         pt_ts0,
+  output logic         busy
 );
 
   logic [79:0]        held_data;
@@ -44,13 +46,13 @@ module interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (word_valid) begin
       held_data <= word_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (held_valid) begin
       last_sample <= held_data[79:70];
     end
@@ -87,7 +89,7 @@ module interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (held_valid) begin
       sample_data  <= held_data;
       midpoint_sum <= midpoint_next;
@@ -95,6 +97,7 @@ module interpolator (
   end
 
   assign next_ts0 = sum_ts0;
+  assign busy     = held_valid | sum_valid;
 
   // --------------------------------------------------------------------------
   // Edge 3: round, saturate and interleave
@@ -121,7 +124,7 @@ module interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (sum_valid) begin
       for (int i = 0; i < 8; i++) begin
         pt_data[20*i +: 10]    <= sample_data[10*i +: 10];

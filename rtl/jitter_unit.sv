@@ -81,8 +81,14 @@ module jitter_unit
     end
   end
 
+  // Only record words read the TIE values. A word taken outside CLEAR, WAIT
+  // and RUN is seen in IDLE, DONE or CLEAR, so it is never one.
+  logic record_near;
+
+  assign record_near = (rec_state == REC_CLEAR) | (rec_state == REC_WAIT) | (rec_state == REC_RUN);
+
   always_ff @(posedge clk) begin
-    if (tie_valid != '0) begin
+    if ((tie_valid != '0) & record_near) begin
       word_tie <= tie_value;
     end
   end
@@ -139,17 +145,22 @@ module jitter_unit
   logic histogram_clk;
   logic spectrum_clk;
   logic finish_clk;
+  logic window_event;
+
+  // The gates open for record words and window edges alone. Between them
+  // every histogram and window register would reload its own value.
+  assign window_event = window_start | window_end | record_begin | (ev_tie_count != '0);
 
   clock_gate u_histogram_gate (
     .clk         (clk),
-    .enable      ((cfg_hist_en & record_active) | clearing | histogram_busy | hist_req | rst),
+    .enable      ((|update_valid) | clearing | histogram_busy | hist_req | rst),
     .test_enable (scan_en),
     .gated_clk   (histogram_clk)
   );
 
   clock_gate u_spectrum_gate (
     .clk         (clk),
-    .enable      ((cfg_spec_en & record_active) | spectrum_busy | finish_busy | rst),
+    .enable      ((cfg_spec_en & record_active & window_event) | spectrum_busy | finish_busy | rst),
     .test_enable (scan_en),
     .gated_clk   (spectrum_clk)
   );

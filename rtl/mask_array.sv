@@ -115,6 +115,40 @@ module mask_array
   end
 
   // --------------------------------------------------------------------------
+  // Pre-test outcomes
+  // --------------------------------------------------------------------------
+
+  logic [BOUNDS-1:0] decided_4 [POINTS];
+  logic [BOUNDS-1:0] result_4  [POINTS];
+  logic [BOUNDS-1:0] possible  [POINTS];
+  logic [POINTS-1:0] needed_4;
+  logic [POINTS-1:0] needed_5;
+  logic [POINTS-1:0] needed_6;
+  logic [POINTS-1:0] needed_7;
+
+  // A point whose pre-tests rule out every condition cannot hit whatever
+  // MASK_CTRL holds, so its phase, amplitude and evaluator registers keep
+  // their old values and its conditions are forced low instead.
+  always_comb begin
+    for (int k = 0; k < POINTS; k++) begin
+      possible[k] = ~decided_4[k] | result_4[k];
+      needed_4[k] = tested_4 & ((possible[k][0] & possible[k][1]) | possible[k][2] | possible[k][3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      needed_5 <= '0;
+      needed_6 <= '0;
+      needed_7 <= '0;
+    end else begin
+      needed_5 <= needed_4;
+      needed_6 <= needed_5;
+      needed_7 <= needed_6;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Point phases
   // --------------------------------------------------------------------------
 
@@ -130,8 +164,8 @@ module mask_array
 
   // Only the segment and fraction bits of each phase are kept.
   always_ff @(posedge clk) begin
-    if (tested_4) begin
-      for (int k = 0; k < POINTS; k++) begin
+    for (int k = 0; k < POINTS; k++) begin
+      if (needed_4[k]) begin
         phase_5[k]     <= point_phase[k][PHASE_BITS-1 -: PHASE_FIELD];
         amplitude_5[k] <= amplitude_4[k];
       end
@@ -148,8 +182,8 @@ module mask_array
   logic [SAMPLE_BITS-1:0] amplitude_7 [POINTS];
 
   always_ff @(posedge clk) begin
-    if (tested_5) begin
-      for (int k = 0; k < POINTS; k++) begin
+    for (int k = 0; k < POINTS; k++) begin
+      if (needed_5[k]) begin
         angle_6[k]     <= phase_5[k][PHASE_FIELD-1 -: 6];
         amplitude_6[k] <= amplitude_5[k];
       end
@@ -157,8 +191,8 @@ module mask_array
   end
 
   always_ff @(posedge clk) begin
-    if (tested_6) begin
-      for (int k = 0; k < POINTS; k++) begin
+    for (int k = 0; k < POINTS; k++) begin
+      if (needed_6[k]) begin
         angle_7[k]     <= angle_6[k];
         amplitude_7[k] <= amplitude_6[k];
       end
@@ -178,16 +212,18 @@ module mask_array
         .BELOW (b == 0 || b == 3)
       ) u_evaluator (
         .clk         (clk),
-        .tested_4    (tested_4),
+        .needed_4    (needed_4[k]),
         .amplitude_4 (amplitude_4[k]),
         .bound_min   (bound_min[b]),
         .bound_max   (bound_max[b]),
-        .tested_5    (tested_5),
+        .decided_4   (decided_4[k][b]),
+        .result_4    (result_4[k][b]),
+        .needed_5    (needed_5[k]),
         .segment_5   (phase_5[k][PHASE_FIELD-1 -: SEG_BITS]),
         .fraction_5  (phase_5[k][6:0]),
         .table_base  (base_row[b]),
         .table_delta (delta_row[b]),
-        .tested_6    (tested_6),
+        .needed_6    (needed_6[k]),
         .amplitude_6 (amplitude_6[k]),
         .condition_7 (condition_7[k][b])
       );
@@ -202,9 +238,9 @@ module mask_array
 
   always_comb begin
     for (int k = 0; k < POINTS; k++) begin
-      point_condition[k][0] = condition_7[k][0] & condition_7[k][1] & condition_enable[0];
-      point_condition[k][1] = condition_7[k][2] & condition_enable[1];
-      point_condition[k][2] = condition_7[k][3] & condition_enable[2];
+      point_condition[k][0] = needed_7[k] & condition_7[k][0] & condition_7[k][1] & condition_enable[0];
+      point_condition[k][1] = needed_7[k] & condition_7[k][2] & condition_enable[1];
+      point_condition[k][2] = needed_7[k] & condition_7[k][3] & condition_enable[2];
     end
   end
 
@@ -214,15 +250,16 @@ module mask_array
       hit_cond  <= '0;
     end else begin
       for (int k = 0; k < POINTS; k++) begin
-        hit_point[k]       <= tested_7 & (|point_condition[k]);
-        hit_cond[3*k +: 3] <= point_condition[k] & {3{tested_7}};
+        hit_point[k]       <= |point_condition[k];
+        hit_cond[3*k +: 3] <= point_condition[k];
       end
     end
   end
 
+  // The record reads amplitude and phase of hit points alone.
   always_ff @(posedge clk) begin
-    if (tested_7) begin
-      for (int k = 0; k < POINTS; k++) begin
+    for (int k = 0; k < POINTS; k++) begin
+      if (|point_condition[k]) begin
         hit_amp[k*SAMPLE_BITS +: SAMPLE_BITS] <= amplitude_7[k];
         hit_phase[6*k +: 6]                   <= angle_7[k];
       end

@@ -88,16 +88,18 @@ module mask_unit
   logic array_clk;
   logic test_3;
 
-  clock_gate u_array_gate (
-    .clk         (clk),
-    .enable      ((cfg_mask_en & cfg_cdr_en) | arming | array_busy | rst),
-    .test_enable (scan_en),
-    .gated_clk   (array_clk)
-  );
-
   // The word beside a pending ARM is not tested, so that testing stops at
   // the edge that executes the command.
   assign test_3 = pt_valid & cfg_mask_en & cfg_cdr_en & armed & ~cmd_arm;
+
+  // Open only for a tested word on its way, so the array stops between
+  // words; every array register loads only with such a word or while arming.
+  clock_gate u_array_gate (
+    .clk         (clk),
+    .enable      (test_3 | arming | array_busy | rst),
+    .test_enable (scan_en),
+    .gated_clk   (array_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Comparator array

@@ -71,9 +71,11 @@ module trigger_unit
   assign since_full = &since_trigger;
   assign fire       = hit_9 & (since_trigger >= cfg_holdoff);
 
+  // Without a tested word in flight, a pending trigger or a running count
+  // these registers would reload their own values.
   clock_gate u_trigger_gate (
     .clk         (clk),
-    .enable      (cfg_mask_en | hit_tested | hit_9 | trg_out | ~since_full | rst),
+    .enable      (hit_tested | hit_9 | trg_out | ~since_full | rst),
     .test_enable (scan_en),
     .gated_clk   (trigger_clk)
   );
@@ -107,7 +109,7 @@ module trigger_unit
 
   clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (cfg_rec_en | record_9 | path_busy | rst),
+    .enable      ((cfg_rec_en & word_hit) | record_9 | path_busy | rst),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
