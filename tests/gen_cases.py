@@ -14,6 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import TriggerEngineModel  # noqa: E402
+from model.front_end import interpolate  # noqa: E402
 from model.stimulus import NrzStimulus, bin_frequency  # noqa: E402
 
 # The segment count is the design constant of the RTL package
@@ -1339,8 +1340,41 @@ def run_registers():
         s.constant(1, [300, -300] * 4)
     s.idle(30)
     read_all(s, (CROSSINGS, CROSS_DROPPED))
+
+    # Midpoints exactly on the threshold, without hysteresis: point 15 is low
+    # and arms the rise, yet the next word's point 0 above it is no candidate.
+    # At seven eighths of a UI a point every TIE is positive, so the frequency
+    # holds and the phase reads the same whenever the read executes.
+    s.configure([(THRESHOLD, threshold(EXACT_LEVEL, 0)), (NCO_FREQ, 0xE00000),
+                 (LOOP_GAIN, loop_gain(15, 31))])
+    s.barrier()
+    s.add(EXACT_WORDS[0], sync=True)
+    for i in range(1, 24):
+        s.add(EXACT_WORDS[i % 4])
+    s.idle(30)
+    exact_phase = s.read(NCO_PHASE)
+    read_all(s, (NCO_FREQ_NOW, CROSSINGS, CROSS_DROPPED))
     s.check("NCO_PHASE moved and held", lambda o: s.value(o, phase) != 0)
+    s.check("point 15 on the threshold before a higher point 0", exact_midpoints)
+    s.check("NCO_PHASE moved by the exact-threshold words", lambda o: s.value(o, exact_phase) != 0)
     return s
+
+
+# Low words end on EXACT_LEVEL by a midpoint, with point 14 below it in the
+# first and above it in the third; each high word starts above the level.
+EXACT_LEVEL = 64
+EXACT_WORDS = ([-200, -200, -200, -200, -200, -200, 0, 40],
+               [90, 150, 300, 300, 300, 300, 300, 300],
+               [-200, -200, 120, 120, 120, 120, 120, 70],
+               [70, 120, 300, 300, 300, 300, 300, 300])
+
+
+def exact_midpoints(outcome):
+    for low in (0, 2):
+        before, word, after = (tuple(EXACT_WORDS[(low + k) % 4]) for k in (-1, 0, 1))
+        if interpolate(before, word, after)[15] != EXACT_LEVEL or after[0] <= EXACT_LEVEL:
+            return False
+    return True
 
 
 # ----------------------------------------------------------------------------
