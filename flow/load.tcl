@@ -5,18 +5,32 @@
 
 set_thread_count $threads
 
-# Slow corner libraries
-set lib_dir $platform/lib/NLDM
-foreach flavour {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+# Corners: the slow one for setup and hold, the fast one for hold. A stage
+# that repairs hold names both; one corner alone needs no name.
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+set corner_codes {slow SS fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
+# Libraries of each corner; the macros have a typical view only
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+  set code  [dict get $corner_codes $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {LVT SLVT} {
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_AO_${flavour}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${code}_nldm_220122.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_OA_${flavour}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${code}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
+  }
+  read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
 }
 
 # Design: a netlist for the first stage, the database of the last one after it

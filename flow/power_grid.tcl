@@ -36,13 +36,11 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -pitch $strap_pitch_m
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9}
 
-# Each M8 strap lies narrow over a rail of its own net, built after the via
-# stacks: a wide one would cover rails of the other net along their length
-# and cut them off from M9.
-define_pdn_grid -name lateral -voltage_domains CORE
-add_pdn_stripe -grid lateral -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 \
+# The M8 straps lie between two rails, clear of the via stacks that take the
+# rails up to M9, and meet the M9 straps with vias of their own.
+add_pdn_stripe -grid core -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 \
   -offset $strap_offset_m8 -spacing $strap_spacing_m8
-add_pdn_connect -grid lateral -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
 # Macro grids

@@ -79,10 +79,10 @@ set scan_flop_twins {
 set tap_cell               TAPCELL_ASAP7_75t_L
 set tap_distance           20.000
 set rail_width             0.018
-set strap_width_m8         0.240
+set strap_width_m8         0.064
 set strap_pitch_m8         4.320
-set strap_offset_m8        2.040
-set strap_spacing_m8       1.650
+set strap_offset_m8        0.103
+set strap_spacing_m8       2.096
 set strap_width_m9         0.800
 set strap_pitch_m9         7.200
 set strap_offset_m9        2.000
@@ -94,9 +94,48 @@ set strap_offset_m9        2.000
 set place_density          0.65
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set port_buffer            BUFx3_ASAP7_75t_L
+
+# The platform estimates clock wires at 51 ohm/um, but the tree runs on M5
+# at 19. The sink slew stays under the 60 ps that sign-off allows.
+set clock_wire_layer       M5
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_max_skew         40
+set clock_sink_slew        60
+set macro_clock_buffer     BUFx8_ASAP7_75t_L
+set macro_clock_gap        1.000
+set unit_gate_pattern      *_gate.u_icg
+set unit_gate_depth        3.000
+set unit_gate_pitch        1.500
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Hold is kept 10 ps in hand, since flat timing at the top level reads a
+# block's hold a few picoseconds worse than the block alone.
+set setup_margin           10
+set hold_margin            10
+set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 # Signals up to M7, since M8 and M9 carry the power grid
 set signal_layers          M2-M7
 set clock_layers           M4-M7
+set route_setup_limit      -20
+set macro_pin_strip_layer  M5
+set macro_pin_strip_width  0.048
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set filler_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set picture_width          800

@@ -25,6 +25,15 @@ name = "shift"
 sdc  = ["constraints/trigger_engine_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The workload run marks its load window
+[power]
+from_ns = "load_begin_ns"
+to_ns   = "load_end_ns"
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 

@@ -1,0 +1,228 @@
+# ------------------------------------------------------------------------------
+# clock_tree.tcl
+# Clock tree, timing repair at both corners
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# A buffer at every switching port, so that the block shows the top level
+# one known cell on each pin
+buffer_ports -inputs -outputs
+
+# The scan outputs are constant in the functional mode, so buffer_ports
+# leaves them out; each gets its buffer here.
+foreach port [get_ports {scan_out[*]}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![string match BUF* $driver]} {
+    regexp {\[(\d+)\]} [get_full_name $port] all chain
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name scan_out_buffer_$chain -net_name scan_out_gated_$chain
+  }
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Unit clock gates
+# ------------------------------------------------------------------------------
+
+# The unit gates stand in a row under the clock pin, so that each gated
+# branch leaves the tree at its root and idle stops the whole branch.
+set clock_pin  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x     [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set root_y     [expr {[$clock_pin yMin] - round($unit_gate_depth * $dbu)}]
+set unit_gates [lsort [lmap inst [get_cells -hierarchical $unit_gate_pattern] {get_full_name $inst}]]
+set x [expr {$root_x - round([llength $unit_gates] * $unit_gate_pitch * $dbu / 2)}]
+foreach name $unit_gates {
+  set inst [$block findInst $name]
+  $inst setLocation $x [expr {$root_y - [[$inst getMaster] getHeight]}]
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + round($unit_gate_pitch * $dbu)}]
+}
+puts "unit clock gates at the root: [llength $unit_gates]"
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops. Their clock pins leave the net here and join the
+# register tree below the same gate once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set net    [$iterm getNet]
+    set source [$net getName]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set source [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+      }
+    }
+    lappend macro_clocks [list $iterm $source]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins set aside: [llength $macro_clocks]"
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -no_inverters
+
+# Leaf nets below a source, through the tree's buffers
+proc leaf_nets {net} {
+  set leaves {}
+  set nets   [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[string match SDF* [$master getName]]} {
+          set leaf 1
+        }
+      }
+      if {$leaf} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each macro gets a leaf buffer of its own beside its clock pins, fed from
+# the net that feeds the nearest leaf buffer of its source, so that it is
+# clocked with the registers of that leaf.
+set leaf_master [odb::dbDatabase_findMaster [ord::get_db] $macro_clock_buffer]
+set macro_pins  [dict create]
+foreach entry $macro_clocks {
+  lassign $entry iterm source
+  dict lappend macro_pins [list [[$iterm getInst] getName] $source] $iterm
+}
+dict for {key iterms} $macro_pins {
+  lassign $key name source
+  if {[llength $source] == 2} {
+    set top [[[$block findInst [lindex $source 0]] findITerm [lindex $source 1]] getNet]
+  } else {
+    set top [[$block findBTerm $source] getNet]
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set feed     $top
+  set distance inf
+  foreach leaf [leaf_nets $top] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$gap < $distance} {
+      set feed     [[$driver findITerm A] getNet]
+      set distance $gap
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $leaf_master "${name}_clock_buffer"]
+  set net    [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  # Beside the pin edge, outside the macro
+  set macro [$block findInst $name]
+  set gap   [expr {round($macro_clock_gap * $dbu)}]
+  if {[[$macro getBBox] xMax] - $pin_x < $pin_x - [[$macro getBBox] xMin]} {
+    set offset $gap
+  } else {
+    set offset [expr {-$gap - [$leaf_master getWidth]}]
+  }
+  $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-45s fed from %-28s %6.1f um away" $name [$feed getName] [expr {$distance / double($dbu)}]]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Constraints behind the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival at the registers
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+
+# Hold with the scan enable free, so that the shift paths into the scan
+# inputs are padded too. The delay cells, barred from logic for their weak
+# drive, pad these short paths with about half the cells that buffers take.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] stage_reports.tcl]
+
+# ------------------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------------------
+
+# Supplies of the new cells
+global_connect
+
+write_db $::env(FLOW_OUT)
+write_def     [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v
