@@ -492,17 +492,31 @@ histograms, spectrum) sit near the root and feed the fine-grained gates
 that synthesis infers from register enables, so that the idle load stops
 the large branches. Every gate's enable is ORed with its domain's reset
 and its test enable is ``scan_en``. The macros' clock pins join the
-register tree.
+register tree, each through its own leaf buffer beside the macro. The
+routed tree has a mean insertion delay of 214 ps at SS and 126 ps at FF,
+with 22 ps of skew (run R007).
 
 7.3 Power grid
 --------------
 
 Signals route on M1 to M7. The grid uses the M1 and M2 rails of the rows,
-joined by via stacks to M9 straps (0.80 um wide at a 7.2 um pitch), with
-M8 straps (0.24 um at a 4.32 um pitch) joining the M9 straps of each net.
-The macros' M4 supply pins are joined to the M9 straps. The block's
-supply pins are the M9 straps. The static drop is held to 3% per rail at
-full load with the macro powers of section 5.
+joined by via stacks to M9 straps (0.80 um wide at a 7.2 um pitch). M8
+straps (0.064 um at a 4.32 um pitch) lie between two rails, clear of the
+stacks, and join the M9 straps of each net. The macros' M4 supply pins
+are joined to the M9 straps. The block's supply pins are the M9 straps.
+The static drop is held to 3% per rail at full load with the macro
+powers of section 5.
+
+The straps follow from the drop limit. At full load the block draws
+about 25 mW of standard-cell power and 17.5 mW in its nine macros, about
+61 mA at 0.7 V, and 3% of the supply is 21 mV. The M9 straps are the
+block's pins and are fed along their length from above, so the drop
+inside the block lies in the via stacks and the rails. With one strap of
+each net every 7.2 um, a cell is at most 3.6 um of rail from a stack,
+and the 61 mA spread over about 480 rows and 27 strap columns leaves a
+few microamperes on each rail segment, far below a millivolt even on an
+M2 rail of 18 nm. The M9 pitch was therefore set by the macros, whose
+M4 supply pins must each meet a strap of both nets, not by the drop.
 
 7.4 Test
 --------

@@ -5,15 +5,39 @@ Eye-Mask and Jitter Trigger Engine: Runs
 The table lists every layout run of the block, newest last. Slack is
 worst setup and hold slack at SS 0.63 V 100 C with 5% derates and 28 ps
 (setup) and 8 ps (hold) of uncertainty; before the clock tree the clocks
-are ideal. Area is standard cells plus macros. Each run that decided
-something has a record beside this table.
+are ideal. Area is standard cells plus macros after synthesis. Commit is
+the commit of the RTL and constraints; runs R004 to R006 used layout
+scripts that were committed later, in 6ec1a4c, with the changes that
+their records describe. Each run that decided something has a record
+beside this table.
 
 .. table:: Runs
 
-   ===== ======= ================= ========= ======== ========= ======== ===== ========== ==========================
-   Run   Commit  Stage reached     WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Area (um2) Record
-   ===== ======= ================= ========= ======== ========= ======== ===== ========== ==========================
-   R001  e944495 synthesis, S 4-16 n/a       n/a      n/a       n/a      n/a   10,947     r001_segment_count.rst
-   R002  0764502 detailed place    +47.8     0        -7.5      n/a      n/a   11,461     r002_first_placement.rst
-   R003  810a08a detailed place    +43.1     0        -7.4      n/a      n/a   10,947     r003_outline_s4.rst
-   ===== ======= ================= ========= ======== ========= ======== ===== ========== ==========================
+   ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
+   Run   Commit  Stage reached     WNS (ps)  TNS (ps) Hold (ps) Overflow DRC    Area (um2) Record
+   ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
+   R001  e944495 synthesis, S 4-16 n/a       n/a      n/a       n/a      n/a    10,947     r001_segment_count.rst
+   R002  0764502 detailed place    +47.8     0        -7.5      n/a      n/a    11,461     r002_first_placement.rst
+   R003  810a08a detailed place    +43.1     0        -7.4      n/a      n/a    10,947     r003_outline_s4.rst
+   R004  76352d4 detailed route    +39.7     0        +9.0      0        16,385 10,947     r004_first_route.rst
+   R005  76352d4 detailed route    n/a       n/a      n/a       0        15,783 10,947     r005_macro_pin_edges.rst
+   R006  0829e11 detailed route    +28.6     0        +8.1      0        15,783 11,034     r006_port_buffers.rst
+   R007  6ec1a4c detailed route    +15.8     0        +8.7      0        0      11,034     r007_power_grid.rst
+   ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
+
+Power runs
+==========
+
+The power of the three loads is taken at TT from the bench's own
+activity over each load's window, standard cells only.
+
+.. table:: Power runs
+
+   ===== ======= ================== ========= ======== ============ ========================
+   Run   Commit  Netlist            Full (mW) Idle     Mask alone   Record
+   ===== ======= ================== ========= ======== ============ ========================
+   P001  76352d4 placed, R003 flow  21.57     18.9%    72.0%        p001_power_loads.rst
+   P002  76352d4 routed, R004 flow  25.62     27.9%    72.5%        p001_power_loads.rst
+   P003  0829e11 placed             15.70     7.2%     63.0%        p001_power_loads.rst
+   P004  6ec1a4c routed, R007       19.70     12.5%    65.9%        p001_power_loads.rst
+   ===== ======= ================== ========= ======== ============ ========================
