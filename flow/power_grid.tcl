@@ -34,7 +34,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -pitch $strap_pitch_m9 -offset $strap_offset_m9
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# The stacks' cuts stand 0.114 um apart and at most four abreast, since
+# denser V6 arrays break the cut spacing and a full-width M7 pad breaks the
+# layer's 0.64 um maximum width.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # The M8 straps lie between two rails, clear of the via stacks that take the
 # rails up to M9, and meet the M9 straps with vias of their own.
@@ -49,7 +52,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The macros' supply pins run across them on M4 and meet the M9 straps above,
 # which are close enough for both nets to cross the narrowest macro.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters
-add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
 
