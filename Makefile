@@ -48,7 +48,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: all synth floorplan place ci check checks check_floorplan test_check_floorplan eqcheck early picture clean
-.PHONY: cts route eco final gds handoff layout_picture
+.PHONY: cts route eco final gds handoff layout_picture check_handoff test_check_handoff
 
 all: final gds layout_picture
 
@@ -219,6 +219,18 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/hash/handoff.sh
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_slow.lib scripts/handoff_lef.py
 	python3 scripts/handoff_lef.py --def $(FINAL_DEF) \
 	  --abstract $(BUILD)/final/$(DESIGN)_abstract.lef --output $@
+
+# The hand-off abstract: the L outline, an open notch and reachable pins
+check_handoff: $(HANDOFF)/$(DESIGN).lef scripts/check_handoff_lef.py
+	python3 scripts/check_handoff_lef.py $<
+
+# The check must fail on an abstract that breaks those targets
+test_check_handoff: scripts/check_handoff_lef.py
+	@mkdir -p $(LOGS)
+	python3 scripts/check_handoff_lef.py tests/cases/check_handoff_bad/trigger_engine.lef \
+	  > $(LOGS)/test_check_handoff.log 2>&1; \
+	status=$$?; cat $(LOGS)/test_check_handoff.log; \
+	if [ $$status -ne 1 ]; then echo "the hand-off check passed a bad abstract"; exit 1; fi
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF)

@@ -18,7 +18,10 @@ Inside the block's own flow the die is the bounding box of the L and the
 notch carries placement and routing blockages on every layer. The
 hand-off LEF gives the L itself as the outline (an OVERLAP polygon) with
 no obstruction in the notch, so the capture block can be placed there and
-reach the sample pins on the notch's lower edge.
+reach the sample pins on the notch's lower edge. Those pins stand 0.16 um
+inside the L, clear of the notch's routing blockage in the block's own
+flow, and the abstract leaves each of them open with a corridor on its
+own M5 track up to the notch edge.
 
 .. table:: Pin sides
 

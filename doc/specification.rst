@@ -528,3 +528,18 @@ floorplan and stitched by location after the first global placement into
 the two domains, and no chain ends on a synchronizer's first stage. Each
 scan output is the chain's last flip-flop ANDed with ``scan_en``.
 ``scan_en`` is buffered as a tree.
+
+8 Sign-off
+==========
+
+The block is signed off by the sign-off command on its routed layout,
+configured in ``signoff/trigger_engine.toml`` with the locked limits of
+the specification, in both modes at SS with maximum RC and at FF with
+minimum RC. The block is flat, so the flat timing of the whole layout is
+its sign-off timing; no hardened partition and no timing model is in
+the path. The targets that the command does not measure are checked by
+the project's own scripts, as the verification document lists.
+
+The RTL is frozen at commit ``0829e11``. A later change to the RTL needs
+a reason from a report, a review finding or a failing test, and
+``signoff/pending`` lists every target not yet met.

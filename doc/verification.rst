@@ -71,6 +71,8 @@ decks. The project's own scripts cover what it does not measure.
    ``make scan_sim``          a pattern shifted through every chain                a netlist with one chain cut
    ``make reset_sim``         no control output unknown after each reset, four     an output register without reset
                               states
+   ``make check_handoff``     the hand-off LEF's L outline, an open notch, every   ``tests/cases/check_handoff_bad``
+                              pin open and reachable from the edge it faces
    ``make eqcheck``           the stitched netlist equal to the RTL                not forced
    ========================== ==================================================== ===========================================
 

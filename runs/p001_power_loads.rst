@@ -52,3 +52,19 @@ A further attempt has to save power that full load spends and mask
 alone does not, or make the shared units cheaper at 2 Gb/s than at
 4 Gb/s. The macros (estimates from their single library view) add 35.2,
 15.5 and 4.0 mW to the three loads and are not part of the target.
+
+A third attempt (P005) gave each mask point a clock gate per pipeline
+stage, enabled only while that stage holds a word that still needs the
+point, moved the range pre-test one edge earlier so that the edge-4
+amplitude registers load only for needed points, and held the phase
+adders' inputs for decided points. On the routed netlist mask alone fell
+to 62.8% (11.35 of 18.07 mW), but idle rose to 15.5%, because the point
+gates sit on the free-running clock, and setup slack at SS fell to
++2.3 ps. The variant was not kept.
+
+The stimulus explains why data gating cannot reach 55%: its edges scale
+with the unit interval, so 14.8% of the points fall inside the eye band
+at both 2 and 4 Gb/s, and only the crossing count halves (1.90 against
+0.95 a word). The logic that mask alone runs is about 80% of the logic
+that full load runs, and the target stays open with its best landed
+figure of 65.9%.

@@ -23,6 +23,7 @@ beside this table.
    R005  76352d4 detailed route    n/a       n/a      n/a       0        15,783 10,947     r005_macro_pin_edges.rst
    R006  0829e11 detailed route    +28.6     0        +8.1      0        15,783 11,034     r006_port_buffers.rst
    R007  6ec1a4c detailed route    +15.8     0        +8.7      0        0      11,034     r007_power_grid.rst
+   R008  5b8c522 detailed route    +22.7     0        +4.9      0        0      11,034     r008_grid_vias.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
@@ -40,4 +41,5 @@ activity over each load's window, standard cells only.
    P002  76352d4 routed, R004 flow  25.62     27.9%    72.5%        p001_power_loads.rst
    P003  0829e11 placed             15.70     7.2%     63.0%        p001_power_loads.rst
    P004  6ec1a4c routed, R007       19.70     12.5%    65.9%        p001_power_loads.rst
+   P005  n/a     routed, variant    18.07     15.5%    62.8%        p001_power_loads.rst
    ===== ======= ================== ========= ======== ============ ========================

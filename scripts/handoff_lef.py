@@ -12,6 +12,7 @@ import sys
 # abstract's shapes, since the supply pins lie there.
 COVERED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
 KEPT_LAYERS    = ["M9"]
+PIN_REACH      = 0.500
 
 
 # ------------------------------------------------------------------------------
@@ -81,6 +82,45 @@ def outside_notch(rect, notch):
     return parts
 
 
+def subtract(rects, cut):
+    """Rectangles less one cut-out, split into at most four parts each."""
+    parts = []
+    cx0, cy0, cx1, cy1 = cut
+    for x0, y0, x1, y1 in rects:
+        if cx1 <= x0 or cx0 >= x1 or cy1 <= y0 or cy0 >= y1:
+            parts.append([x0, y0, x1, y1])
+            continue
+        if y0 < cy0:
+            parts.append([x0, y0, x1, cy0])
+        if cy1 < y1:
+            parts.append([x0, cy1, x1, y1])
+        if x0 < cx0:
+            parts.append([x0, max(y0, cy0), cx0, min(y1, cy1)])
+        if cx1 < x1:
+            parts.append([cx1, max(y0, cy0), x1, min(y1, cy1)])
+    return parts
+
+
+def pin_cutouts(pins, notch, reach):
+    """Each pin shape by layer, with a corridor on its own track to the edge it faces."""
+    cutouts = {}
+    layer = None
+    for line in pins.splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            if x0 >= notch[0] and notch[1] - reach <= y1 <= notch[1]:
+                y1 = notch[1]
+            if x0 <= reach:
+                x0 = 0.0
+            if y0 <= reach:
+                y0 = 0.0
+            cutouts.setdefault(layer, []).append([x0, y0, x1, y1])
+    return cutouts
+
+
 def fmt(value):
     return f"{value:.3f}"
 
@@ -114,10 +154,17 @@ def main():
     body = [[0, 0, width, bottom], [0, bottom, left, height]]
     kept = layer_rects(obstruction)
 
+    # Each pin is left open, with a corridor on its own track to the edge it
+    # faces, so that a wire from outside can land on it. The pins under the
+    # notch stand a little inside the L, clear of the notch's blockage.
+    cutouts = pin_cutouts(pins, notch, PIN_REACH)
     lines = ["  OBS"]
     for layer in COVERED_LAYERS:
+        rects = [list(rect) for rect in body]
+        for cut in cutouts.get(layer, []):
+            rects = subtract(rects, cut)
         lines.append(f"    LAYER {layer} ;")
-        for rect in body:
+        for rect in rects:
             lines.append("      RECT " + " ".join(fmt(value) for value in rect) + " ;")
     for layer in KEPT_LAYERS:
         rects = [part for rect in kept.get(layer, []) for part in outside_notch(rect, notch)]
