@@ -48,7 +48,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
    R7   high     The floor was the mean of all 64 powers, so no bin could     The floor is the mean of the 56 smallest powers, with the 8  ``spectrum``; model self-test
                  exceed 64 times it: at a ratio of 100 a tone 38 dB over the  largest held in a sorted register during the pass.
                  noise counted as random jitter.
-   R8   high     Mask-alone power: interpolator, crossings and recovery must  Each evaluator pre-tests the amplitude against its bound's   power of the three loads
+   R8   high     Mask-alone power: interpolator, crossings and recovery must  Each evaluator pre-tests the amplitude against its bound's   ``make power``: idle met, mask alone open
                  run for the phases and the array is clocked in both loads;   minimum and maximum and loads its wide registers only when
                  an estimate put mask-alone near 66% of full load against     that cannot decide; dividers load only with a crossing;
                  55%.                                                         per-unit power from the first placed netlist.

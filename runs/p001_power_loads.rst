@@ -67,4 +67,4 @@ with the unit interval, so 14.8% of the points fall inside the eye band
 at both 2 and 4 Gb/s, and only the crossing count halves (1.90 against
 0.95 a word). The logic that mask alone runs is about 80% of the logic
 that full load runs, and the target stays open with its best landed
-figure of 65.9%.
+figure of 65.9%, and 65.8% on R008's layout (P006).

@@ -24,6 +24,7 @@ beside this table.
    R006  0829e11 detailed route    +28.6     0        +8.1      0        15,783 11,034     r006_port_buffers.rst
    R007  6ec1a4c detailed route    +15.8     0        +8.7      0        0      11,034     r007_power_grid.rst
    R008  5b8c522 detailed route    +22.7     0        +4.9      0        0      11,034     r008_grid_vias.rst
+   R009  5b8c522 sign-off, full      +34.1     0        +4.6      0        0      11,034     r009_full_signoff.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
@@ -42,4 +43,5 @@ activity over each load's window, standard cells only.
    P003  0829e11 placed             15.70     7.2%     63.0%        p001_power_loads.rst
    P004  6ec1a4c routed, R007       19.70     12.5%    65.9%        p001_power_loads.rst
    P005  n/a     routed, variant    18.07     15.5%    62.8%        p001_power_loads.rst
+   P006  5b8c522 routed, R008       19.62     12.5%    65.8%        p001_power_loads.rst
    ===== ======= ================== ========= ======== ============ ========================

@@ -14,41 +14,49 @@ channel's ADC capture block.
 
 ![Routed layout](doc/images/trigger_engine.png)
 
-The picture is the routed layout of run R007, drawn by
+The picture is the routed layout of run R008, drawn by
 `flow/layout_picture.tcl` (`make layout_picture`) and reduced in size.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure and the run that gave it. Unless stated, figures come from commit
-`6ec1a4c`.
+figure and the run that gave it. Sign-off figures come from the full
+sign-off run R009 on commit `5b8c522`, which gave SIGNOFF PASS; the
+project's own checks ran on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 941 ps, 5% OCV, 28 ps | >= 0 ps | +30.3 ps | sign-off timing, R007 |
-| Hold at SS / FF, 8 ps | >= 0 ps | +25.8 / +8.4 ps | sign-off timing, R007 |
-| Points tested per cycle | >= 16 | 16.000 | bench `workload` |
-| Crossings dropped (4 Gb/s) | 0 | 0 | bench `workload` |
-| Cycles per bin update | <= 32 | 32.000 | bench `workload` |
-| Trigger latency | <= 12 cycles | 10 | bench `workload` |
-| Loop latency | <= 14 cycles | 11 (pipeline of the specification) | not measured by a run |
-| Cells | about 50,000 | 58,382 at S = 4 | synthesis, R001 and R007 |
-| Starting utilization on the L core | 53% | 53.9% (60.0% placed) | floorplan check, R007 |
-| SLVT share of cells | <= 28% | 0.7% | floorplan check, R007 |
-| Flops behind clock gates | >= 90% | 97.2% | `make clock_gating`, R007 |
-| Idle power / full load (TT, standard cells) | <= 15% | 12.5% (2.47 of 19.70 mW) | `make power`, R007 |
-| Mask-alone power / full load | <= 55% | **65.9%** (12.97 of 19.70 mW), open | `make power`, R007 |
-| Static IR drop per rail | <= 3% | see below | sign-off `ir` |
-| Router violations, DRC, LVS | none | 0 router markers; decks see below | R007, sign-off |
+| Setup at SS 0.63 V 100 C, 941 ps, 5% OCV, 28 ps | >= 0 ps | +34.1 ps | sign-off `slack`, R009 |
+| Hold at SS / FF, 8 ps | >= 0 ps | +19.1 / +4.6 ps | sign-off `slack`, R009 |
+| Points tested per cycle | >= 16 | 16 | bench `workload`, R009 |
+| Crossings dropped (4 Gb/s) | 0 | 0 | bench `workload`, R009 |
+| Cycles per bin update | <= 32 | 32 | bench `workload`, R009 |
+| Trigger latency | <= 12 cycles | 10 | bench `workload`, R009 |
+| Loop latency | <= 14 cycles | 11 (RTL pipeline) | specification, not measured by a run |
+| Cells | about 50,000 | 58,373 at S = 4 | sign-off `size`, R009 |
+| Starting utilization on the L core | 53% | 53.9% (60.0% placed and routed) | floorplan check, R008 |
+| SLVT share of cells | <= 28% | 1.9% | floorplan check, R008 |
+| Flops behind clock gates | >= 90% | 97.2% | `make clock_gating`, R008 |
+| Idle power / full load (TT, standard cells) | <= 15% | 12.5% (2.46 of 19.62 mW) | `make power`, P006 |
+| Mask-alone power / full load | <= 55% | **65.8%** (12.92 of 19.62 mW), open | `make power`, P006 |
+| Static IR drop per rail | <= 3% | 2.54% (17.8 mV) | sign-off `ir`, R009 |
+| Router violations, DRC, LVS | none | 0, 0, pass | sign-off, R009 |
+| Clock skew, insertion delay at SS | (reported) | 19.1 ps, 214 ps | sign-off `clocks`, R009 |
 
 ## Status
 
-Closed: the full-size RTL and its bench (all runs pass in sign-off,
-with mutants and coverage), the flow from synthesis to GDS and hand-off
-views, and sign-off timing at SS, TT and FF in both modes.
+Closed: the full-size RTL (frozen at `0829e11`) and its bench, with
+mutants and 98.7% line coverage; the flow from synthesis to GDS and
+hand-off views, which a clean checkout rebuilds to the identical layout;
+and a full sign-off run with SIGNOFF PASS in both modes at SS, TT and FF
+(R009). The block is flat, so this flat timing is its sign-off timing.
 
-Open: the mask-alone power target, and the sign-off items listed in
-`signoff/pending`. The block is not signed off.
+Open, so the block is **not signed off**: the mask-alone power target
+(three attempts, best 62.8% in a variant that broke idle, 65.8% as
+landed), listed in `signoff/pending`; the trial top with a block in the
+notch routed to the sample pins (review row R2), which is not built; and
+SRAM timing rests on the kit's typical-only views, so paths through the
+macros are estimates.
 
 ## Build and test
 
