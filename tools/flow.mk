@@ -82,3 +82,20 @@ $(EQ_DIR)/passed: $(BUILD)/hash/eqcheck.sha256
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# The proof must fail on a netlist with one AND gate turned into an OR gate:
+# any verdict but EQUIVALENT (exit 0) is a failure of the check, and this
+# run takes about a quarter of an hour before it gives up.
+EQ_BAD_DIR   := $(BUILD)/eqcheck_bad
+
+define equivalence_bad_input
+	rm -rf $(EQ_BAD_DIR) && mkdir -p $(EQ_BAD_DIR)
+	cp -r $(EQ_DIR)/in $(EQ_DIR)/job.yaml $(EQ_BAD_DIR)/
+	sed -i '0,/^ *AND2x2_ASAP7_75t_L /s//  OR2x2_ASAP7_75t_L /' $(EQ_BAD_DIR)/in/netlist.v
+	! cmp -s $(EQ_DIR)/in/netlist.v $(EQ_BAD_DIR)/in/netlist.v
+	@mkdir -p $(LOGS)
+	log=$$(realpath $(LOGS))/test_eqcheck.log; \
+	cd "$$(realpath $(EQ_BAD_DIR))" && $(EQUIVALENCE) --config job.yaml > $$log 2>&1; \
+	status=$$?; grep "Verdict" $$log | tail -1; \
+	if [ $$status -eq 0 ]; then echo "the proof passed the changed netlist"; exit 1; fi
+endef
