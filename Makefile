@@ -47,7 +47,7 @@ HANDOFF      := $(BUILD)/handoff
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place ci check checks check_floorplan test_check_floorplan eqcheck early picture clean
+.PHONY: all synth floorplan place ci check checks check_floorplan test_check_floorplan eqcheck test_eqcheck early picture clean
 .PHONY: cts route eco final gds handoff layout_picture check_handoff test_check_handoff
 
 all: final gds layout_picture
@@ -277,6 +277,9 @@ test_check_floorplan:
 	if [ $$status -ne 1 ]; then echo "the floorplan check passed a bad placement"; exit 1; fi
 
 eqcheck: $(BUILD)/eqcheck/passed
+
+test_eqcheck: $(BUILD)/eqcheck/passed
+	$(equivalence_bad_input)
 
 # Early sign-off on the stitched placement
 early: $(SCAN_STITCH)

@@ -73,7 +73,9 @@ decks. The project's own scripts cover what it does not measure.
                               states
    ``make check_handoff``     the hand-off LEF's L outline, an open notch, every   ``tests/cases/check_handoff_bad``
                               pin open and reachable from the edge it faces
-   ``make eqcheck``           the stitched netlist equal to the RTL                not forced
+   ``make eqcheck``           the stitched netlist equal to the RTL                one AND gate turned into an OR gate
+                                                                                   (``make test_eqcheck``, about 15 minutes,
+                                                                                   outside CI)
    ========================== ==================================================== ===========================================
 
 Each check has a ``test_`` target that runs it on its bad input and
