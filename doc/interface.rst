@@ -118,7 +118,24 @@ cleared by the core reset and by CMD.CLEAR.
    0x090  PJ_BINS_HI       R      0             bins 63:32
    0x094  PJ_COUNT         R      0             6:0 number of periodic jitter bins
    0x098  FRAME_SEQ        R      0             15:0 frame swaps since the core reset, wrapping
+   0x09C  HITS_EYE         R      0             tested points inside the eye, from release 1.1
+   0x0A0  HITS_UPPER       R      0             tested points above the upper band, from release 1.1
+   0x0A4  HITS_LOWER       R      0             tested points below the lower band, from release 1.1
    ====== ================ ====== ============= ================================================================
+
+The hit counters HITS_EYE, HITS_UPPER and HITS_LOWER exist from release
+1.1 of the block. Release 1.0 reads 0 at their addresses, without an
+error. Each counter adds, for every tested word, the number of the
+word's tested points at which its condition holds with its MASK_CTRL
+bit set (specification section 4.5). A point at which two conditions
+hold is counted by both. The counters follow the rules of POINTS_TESTED
+exactly: they wrap, they are cleared by the core reset and by
+CMD.CLEAR and not by START, and a word's hit points are added at the
+edge at which its points are added to POINTS_TESTED. A read returns the
+counter at the edge at which the read executes, so a word in flight is
+counted by all four registers or by none. A condition's hit ratio is its
+counter divided by POINTS_TESTED, both read while no tested word is in
+flight, for example after MASK_EN has been 0 for 16 cycles.
 
 The record states in STATUS bits 2:0 are 0 IDLE, 1 CLEAR, 2 WAIT, 3 RUN
 and 4 DONE. A CTRL or configuration change takes effect within 16 cycles

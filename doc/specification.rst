@@ -84,6 +84,7 @@ result for that word is in a register.
    Clock recovery        oscillator (phase of word n at edge 3), TIE, loop update   3        TIE at 10, loop at 11
    Mask                  64 bound evaluators (16 points x 4 bounds)                 5        8
    Trigger and records   hit OR, hold-off, record assembly, ``trg_out``             2        10
+   Hit counters (1.1)    hit points of each condition, three 32-bit counters        2        10
    Histogram             read, increment, write per lane, with forwarding           3        not bound
    Window                TIE sum and count per 32-word window, sequential divide    about 20 not bound
    Spectrum              two multiply-add units, 32 bins each                       5        not bound
@@ -254,6 +255,13 @@ mask is armed. The used points of a tested word are tested, and only
 they can hit. Each tested word adds the number of its used points to
 POINTS_TESTED, 16, or 15 when the next word is invalid. A tested word
 with at least one hit point is a *hit word* and adds 1 to HIT_WORDS.
+
+From release 1.1 the hit points of each condition are counted. A tested
+point at which the eye, upper or lower condition holds with its enable
+bit set adds 1 to HITS_EYE, HITS_UPPER or HITS_LOWER, and a point at
+which two conditions hold adds 1 to both. A word's hit points are added
+at edge 10, the edge at which its points are added to POINTS_TESTED and
+a hit word to HIT_WORDS.
 
 Each evaluator first compares the amplitude with its bound's minimum and
 maximum over all breakpoints and loads its segment, multiply and compare
@@ -718,3 +726,82 @@ listed in the table.
 Release 1.0 of the block is commit ``15a5a2c``. Its release run R016
 gave SIGNOFF PASS, and every own check passed but the mask-alone power,
 which ``signoff/pending`` lists, so the block is not signed off for it.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the hit counters of section 4.5 to the routed layout of
+release 1.0 as an engineering change (ECO). The chip team then
+re-integrates a block whose pins, outline, placement and clock tree are
+those of release 1.0, except for the cells that the change adds or
+removes.
+
+9.1 Hit counter unit
+--------------------
+
+The unit takes the mask array's condition register (``hit_cond``, 48
+flip-flops at edge 8) and the trigger unit's hit word flag at edge 9.
+
+.. table:: Hit counter pipeline
+
+   ===== ================================================================ ============================
+   Edge  Registers                                                        Clock gate enable
+   ===== ================================================================ ============================
+   9     three 5-bit counts of the word's points at which each condition  hit word at edge 8, or reset
+         holds (0 to 16), loaded for a hit word only
+   10    HITS_EYE, HITS_UPPER and HITS_LOWER, each adding its count       hit word at edge 9, CLEAR or
+                                                                          reset
+   ===== ================================================================ ============================
+
+The counts are taken only for hit words, because a word without a hit
+adds 0, so both groups stay stopped between hit words and the block's
+gating share does not fall. The unit adds 111 flip-flops and two clock
+gates. Each ``hit_cond`` flip-flop gains one load, a population count
+input. The read multiplexer of the register file gains the three
+addresses, which changes the next state of its 32 read data registers
+and nothing else. The trigger, the records and their latencies are
+unchanged.
+
+9.2 Engineering change
+----------------------
+
+The RTL, model, testbench and case changes are a patch that is applied
+to a copy of the sources, so that the release 1.0 sources, constraints
+and layout scripts are unchanged and the build still gives the release
+1.0 layout. The change is one scripted stage on the routed release 1.0
+database:
+
+#. The patched RTL is synthesized with the release 1.0 settings.
+#. The new netlist is matched against the release 1.0 netlist by
+   register, port and macro names and by structure. Registers whose next
+   state is unchanged keep their logic. The fan-in cones of the changed
+   registers, down to logic that already exists, are copied into the
+   database, the new flip-flops are swapped to scan flip-flops, and the
+   gates that no longer drive anything are removed.
+#. Each new clock gate takes the clock tree leaf of the nearest existing
+   unit gate on the root clock, and each new flip-flop is placed into the
+   nearest scan chain of its domain, between two neighbours.
+#. The fill is removed, the new cells are placed legally with every
+   release 1.0 cell locked, and spare cells are placed in free sites.
+#. The nets of new and changed cells are routed again incrementally, and
+   timing, slew, capacitance and antenna misses are repaired in the same
+   stage, at SS for setup and FF for hold. Then fill and the GDS follow.
+
+Equivalence of the changed layout with the synthesized patched RTL is
+proved by the sign-off command, and the frozen check compares the ports,
+pins, outline, placement and clock tree with release 1.0.
+
+9.3 Spare cells
+---------------
+
+Spare cells serve the metal-only changes that can follow the hand-off.
+Groups of spares are placed on a regular grid over the core, outside the
+notch and the macros, each group with its inputs tied to a tie cell and
+marked dont_touch. A group holds two inverters (INVx2), one buffer
+(BUFx2), two NAND2, two NOR2, two AND-OR gates (AO22), one XOR2 and one
+scan flip-flop (SDFHx1). The kit has no multiplexer cell, so an AO22
+with one of the inverters serves as one. The flip-flops are not marked
+dont_touch, because that stops the clock tree builder. The count of
+groups and its reason are given in the change's run record, with the
+change's own targets.
+
