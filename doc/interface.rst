@@ -84,7 +84,8 @@ cleared by the core reset and by CMD.CLEAR.
    0x000  ID               R      0x54524731    identification
    0x004  CTRL             R/W    0x00000020    0 MASK_EN, 1 CDR_EN, 2 HIST_EN, 3 SPEC_EN, 4 REC_EN, 5 SYNC_NCO
    0x008  CMD              W      0             0 START, 1 ARM, 2 CLEAR (reads 0)
-   0x00C  STATUS           R      0             2:0 record state, 3 FINISH_BUSY, 4 FRAME_VALID, 5 FRONT, 6 ARMING, 7 ARMED
+   0x00C  STATUS           R      0             2:0 record state, 3 FINISH_BUSY, 4 FRAME_VALID, 5 FRONT, 6 ARMING, 7 ARMED,
+                                                8 HIT_COUNTERS (1 from release 1.1)
    0x010  IRQ_STATUS       R/W1C  0             0 RECORD_DONE, 1 SPEC_DONE, 2 ARM_DONE, 3 REC_DROP
    0x014  IRQ_ENABLE       R/W    0             same bits as IRQ_STATUS
    0x018  THRESHOLD        R/W    0             9:0 thr (signed), 24:16 hyst
@@ -118,24 +119,32 @@ cleared by the core reset and by CMD.CLEAR.
    0x090  PJ_BINS_HI       R      0             bins 63:32
    0x094  PJ_COUNT         R      0             6:0 number of periodic jitter bins
    0x098  FRAME_SEQ        R      0             15:0 frame swaps since the core reset, wrapping
-   0x09C  HITS_EYE         R      0             tested points inside the eye, from release 1.1
-   0x0A0  HITS_UPPER       R      0             tested points above the upper band, from release 1.1
-   0x0A4  HITS_LOWER       R      0             tested points below the lower band, from release 1.1
+   0x09C  HITS_EYE         R      0             tested points inside the eye at the last POINTS_TESTED read
+   0x0A0  HITS_UPPER       R      0             tested points above the upper band at the last POINTS_TESTED read
+   0x0A4  HITS_LOWER       R      0             tested points below the lower band at the last POINTS_TESTED read
    ====== ================ ====== ============= ================================================================
 
-The hit counters HITS_EYE, HITS_UPPER and HITS_LOWER exist from release
-1.1 of the block. Release 1.0 reads 0 at their addresses, without an
-error. Each counter adds, for every tested word, the number of the
-word's tested points at which its condition holds with its MASK_CTRL
-bit set (specification section 4.5). A point at which two conditions
-hold is counted by both. The counters follow the rules of POINTS_TESTED
-exactly: they wrap, they are cleared by the core reset and by
-CMD.CLEAR and not by START, and a word's hit points are added at the
-edge at which its points are added to POINTS_TESTED. A read returns the
-counter at the edge at which the read executes, so a word in flight is
-counted by all four registers or by none. A condition's hit ratio is its
-counter divided by POINTS_TESTED, both read while no tested word is in
-flight, for example after MASK_EN has been 0 for 16 cycles.
+The hit counters exist from release 1.1 of the block, which sets STATUS
+bit 8 (HIT_COUNTERS). Release 1.0 reads 0 at their addresses and in
+that bit, without an error. Each counter adds, for every tested word,
+the number of the word's tested points at which its condition holds
+with its MASK_CTRL bit set (specification section 4.5). A point at which
+two conditions hold is counted by both. The counters follow the rules of
+POINTS_TESTED exactly: they wrap, they are cleared by the core reset and
+by CMD.CLEAR and not by START, and a tested word is counted by
+POINTS_TESTED, HIT_WORDS and the hit counters in a read that executes
+at its edge 11 or later, and in none that executes at edge 10 or
+earlier.
+
+A read of POINTS_TESTED copies the three hit counters, at the edge at
+which it executes, into the registers that HITS_EYE, HITS_UPPER and
+HITS_LOWER return. A burst that reads POINTS_TESTED first and then the
+hit counters therefore reads four values of one edge, while words keep
+arriving. The core reset and CMD.CLEAR also clear the copies. A
+condition's hit ratio over an interval is the difference of its counter
+between two such bursts over the difference of POINTS_TESTED, both
+modulo 2^32, for bursts fewer than 2^28 tested words apart
+(about 250 ms at 16 points a cycle).
 
 The record states in STATUS bits 2:0 are 0 IDLE, 1 CLEAR, 2 WAIT, 3 RUN
 and 4 DONE. A CTRL or configuration change takes effect within 16 cycles
@@ -193,6 +202,8 @@ address or resource.
    record FIFO full                         the newest record is dropped and counted; order is kept
    IRQ_STATUS clear against a new event     the event wins and its bit stays set
    CMD.CLEAR against a counter increment    the counter reads 0 after the edge that executes CLEAR
+   POINTS_TESTED read against a hit word    the hit counters' copies take the counters at the edge of the
+                                            read, like POINTS_TESTED, so both include the word or neither
    ``trg_sync`` during a record             the current window ends early and a new window begins
    ======================================== ==================================================================
 

@@ -258,10 +258,13 @@ with at least one hit point is a *hit word* and adds 1 to HIT_WORDS.
 
 From release 1.1 the hit points of each condition are counted. A tested
 point at which the eye, upper or lower condition holds with its enable
-bit set adds 1 to HITS_EYE, HITS_UPPER or HITS_LOWER, and a point at
+bit set adds 1 to the eye, upper or lower hit counter, and a point at
 which two conditions hold adds 1 to both. A word's hit points are added
 at edge 10, the edge at which its points are added to POINTS_TESTED and
-a hit word to HIT_WORDS.
+a hit word to HIT_WORDS. A read of POINTS_TESTED copies the three
+counters, at the edge at which it executes, into the registers that
+HITS_EYE, HITS_UPPER and HITS_LOWER return, so that a burst of the four
+reads gives one edge's values.
 
 Each evaluator first compares the amplitude with its bound's minimum and
 maximum over all breakpoints and loads its segment, multiply and compare
@@ -740,26 +743,33 @@ removes.
 --------------------
 
 The unit takes the mask array's condition register (``hit_cond``, 48
-flip-flops at edge 8) and the trigger unit's hit word flag at edge 9.
+flip-flops at edge 8), the trigger unit's hit word flag at edge 9 and
+the register file's POINTS_TESTED read. Its registers are listed in the
+table, with the enable of the clock gate in front of each group.
 
-.. table:: Hit counter pipeline
+.. table:: Hit counter registers
 
-   ===== ================================================================ ============================
-   Edge  Registers                                                        Clock gate enable
-   ===== ================================================================ ============================
-   9     three 5-bit counts of the word's points at which each condition  hit word at edge 8, or reset
-         holds (0 to 16), loaded for a hit word only
-   10    HITS_EYE, HITS_UPPER and HITS_LOWER, each adding its count       hit word at edge 9, CLEAR or
-                                                                          reset
-   ===== ================================================================ ============================
+   ================= ====== ============================================== ====================================
+   Group             Bits   Content                                        Clock gate enable
+   ================= ====== ============================================== ====================================
+   counts, edge 9    3 x 5  points of the word at which each condition     hit word at edge 8
+                            holds (0 to 16)
+   counters, edge 10 3 x 32 one gate a counter, adding its count           hit word at edge 9 with a count
+                                                                           above 0, CLEAR or reset
+   copies            3 x 32 one gate a copy, the counter at the edge of    POINTS_TESTED read, CLEAR or reset
+                            a POINTS_TESTED read
+   ================= ====== ============================================== ====================================
 
-The counts are taken only for hit words, because a word without a hit
-adds 0, so both groups stay stopped between hit words and the block's
-gating share does not fall. The unit adds 111 flip-flops and two clock
-gates. Each ``hit_cond`` flip-flop gains one load, a population count
-input. The read multiplexer of the register file gains the three
-addresses, which changes the next state of its 32 read data registers
-and nothing else. The trigger, the records and their latencies are
+The counts need no reset, because they are read only with the hit word
+flag, which is reset. Every group stays stopped between hit words and
+between reads, so the gating share does not fall. The unit adds 207
+flip-flops and seven clock gates, none with more than 32 flip-flops, so
+that each gate can drive its flip-flops without a tree below it (an
+ICGx5 takes about 25 fF within the 60 ps sink slew). Each ``hit_cond``
+flip-flop gains one load, a population count input. The read
+multiplexer of the register file gains the three addresses and STATUS
+bit 8, which changes the next state of its 32 read data registers and
+nothing else. The trigger, the records and their latencies are
 unchanged.
 
 9.2 Engineering change
@@ -778,18 +788,29 @@ database:
    registers, down to logic that already exists, are copied into the
    database, the new flip-flops are swapped to scan flip-flops, and the
    gates that no longer drive anything are removed.
-#. Each new clock gate takes the clock tree leaf of the nearest existing
-   unit gate on the root clock, and each new flip-flop is placed into the
-   nearest scan chain of its domain, between two neighbours.
-#. The fill is removed, the new cells are placed legally with every
-   release 1.0 cell locked, and spare cells are placed in free sites.
+#. The fill is removed and the new cells are placed at the mean place of
+   the cells they connect to.
+#. Each new clock gate takes the place of the nearest leaf buffer of its
+   clock, fed from that buffer's input and sized to ICGx5, so that its
+   flip-flops are clocked with their neighbours. Each new flip-flop is
+   placed into the scan chain of the nearest release flip-flop of its
+   clock, just ahead of it, so that no chain end moves, and the stage
+   writes the new chain lengths.
+#. Spare cells are placed, and every new cell is placed legally with
+   every release 1.0 cell locked.
 #. The nets of new and changed cells are routed again incrementally, and
    timing, slew, capacitance and antenna misses are repaired in the same
-   stage, at SS for setup and FF for hold. Then fill and the GDS follow.
+   stage, setup and hold at SS and FF. The repair may add buffers but
+   neither resizes nor moves a release 1.0 cell. Then fill and the GDS
+   follow.
 
 Equivalence of the changed layout with the synthesized patched RTL is
 proved by the sign-off command, and the frozen check compares the ports,
-pins, outline, placement and clock tree with release 1.0.
+pins, pin order, outline, placement and clock tree with release 1.0.
+The release 1.0 cells that the change removes are the fill, which is
+placed again around the new cells, and the gates that the swept logic
+leaves without a load. Both stand in the check's exceptions, with the
+new cells and the clock nets that gain a sink.
 
 9.3 Spare cells
 ---------------
@@ -797,11 +818,14 @@ pins, outline, placement and clock tree with release 1.0.
 Spare cells serve the metal-only changes that can follow the hand-off.
 Groups of spares are placed on a regular grid over the core, outside the
 notch and the macros, each group with its inputs tied to a tie cell and
-marked dont_touch. A group holds two inverters (INVx2), one buffer
+marked dont_touch. Spare cells are named ``spare_`` followed by the
+group and the cell's index. A group holds two inverters (INVx2), one buffer
 (BUFx2), two NAND2, two NOR2, two AND-OR gates (AO22), one XOR2 and one
 scan flip-flop (SDFHx1). The kit has no multiplexer cell, so an AO22
 with one of the inverters serves as one. The flip-flops are not marked
-dont_touch, because that stops the clock tree builder. The count of
-groups and its reason are given in the change's run record, with the
-change's own targets.
+dont_touch, because that stops the clock tree builder of a later full
+build. A spare flip-flop has its clock tied low, is in no scan chain,
+and counts as a flip-flop neither in the scan shift simulation nor in
+the clock gating share. The count of groups and its reason are given in
+the change's run record, with the change's own targets.
 
