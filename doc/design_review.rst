@@ -131,3 +131,49 @@ layout with the gates.
                  its macro from the root, over 150 ps before the registers                                                                 FF in the stage reports
                  that feed it, and hold into the macro would fail.
    ==== ======== ============================================================ ============================================================ ==========================
+
+
+5 Review of release 1.1
+=======================
+
+The plan of release 1.1 (specification section 9) was reviewed before its
+RTL was written, by a review that took no part in it and had the
+customer's requirements, the specification and the plan. It worked cases
+through the counters' coherence with POINTS_TESTED, the resets, the load
+on the array's hit nets, scan and clock gating of the new flip-flops and
+the exceptions of the frozen check. The edges of the plan, CLEAR and the
+core reset at every edge of a hit word, overlapping conditions, MASK_CTRL
+changes in flight, point 15 before an invalid word, ARM during a test,
+the gating share (97.2% after the change) and the chain lengths (at most
+403) were found sound. The table lists the faults and their fixes.
+
+.. table:: Findings on release 1.1
+
+   ==== ======== ============================================================ ============================================================ ==========================
+   Row  Severity Failing case                                                 Fix                                                          Covered by
+   ==== ======== ============================================================ ============================================================ ==========================
+   R23  high     Two reads execute at least 37 edges apart, so under traffic  A read of POINTS_TESTED copies the three counters at its     ``mask_bounds`` (bursts
+                 with every point in the eye HITS_EYE read after              edge, and the hit counter addresses return the copies. CLEAR under traffic), model
+                 POINTS_TESTED came back 592 points higher, a ratio of 1.037. and the core reset clear the copies too.                     self-test
+   R24  high     The 96 counter flip-flops on one ICGx1 load it with 44 fF,   One gate for each group of at most 32 flip-flops, each       sign-off ``electrical``
+                 at its 46 fF limit, with 533 ps of slew at SS, and the       taking the place of a leaf buffer of the clock and sized to  and ``slack`` of release
+                 change builds no tree.                                       ICGx5, so that no tree is needed.                            1.1
+   R25  medium   Spare flip-flops and the added chain members break the scan  The change writes its own chain lengths, and spare cells are ``make eco_checks`` (scan
+                 shift check: the chains hold 9,238 flip-flops and the        named ``spare_`` and counted out of the scan shift, the      shift, floorplan check)
+                 netlist more, and a chain that gains an odd number changes   chain cover and the gating share.
+                 parity.
+   R26  medium   Removing the fill and sweeping the old read multiplexer      The frozen table lists the fill, the new unit's cells and    sign-off ``frozen`` of
+                 fails the frozen placement check, and the new flip-flops     the removed gates, with the reason.                          release 1.1
+                 fail its clock tree check.
+   R27  medium   Release 1.0 reads 0 at the new addresses without an error,   STATUS bit 8 (HIT_COUNTERS) reads 1 from release 1.1.        ``registers`` and every
+                 so a clean eye on 1.1 reads like a block without counters.                                                                run that reads STATUS
+   R28  low      The plan repaired hold at FF only, while sign-off also       The change's repair works at SS and FF.                      sign-off ``slack`` of
+                 judges hold at SS.                                                                                                        release 1.1
+   R29  low      The interface gave no edge for the counters, so a read at    The interface states that a word is counted in a read that   model self-test
+                 edge 10 of a hit word could be taken either way.             executes at its edge 11 or later.
+   R30  low      POINTS_TESTED wraps after 2^28 tested words (253 ms), after  The ratio is given as differences modulo 2^32 between two    none, a rule of the
+                 which the stated ratio of counter over POINTS_TESTED is      bursts fewer than 2^28 tested words apart.                   interface
+                 wrong.
+   R31  low      The plan's frozen list left out the pin order.               The frozen table keeps ports, pins, pin order, outline,      sign-off ``frozen`` of
+                                                                              placement and clock tree.                                    release 1.1
+   ==== ======== ============================================================ ============================================================ ==========================
