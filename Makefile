@@ -139,7 +139,7 @@ INPUTS_equivalence  := $(SCAN_STITCH) $(SYNTH) $(RTL) $(EQ_JOB)
 # ------------------------------------------------------------------------------
 
 $(SYNTH): $(BUILD)/hash/synth.sha256
-	$(synthesize)
+	$(call synthesize,$(BUILD)/synth,$(RTL),1_synth)
 
 # ------------------------------------------------------------------------------
 # Floorplan

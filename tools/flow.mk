@@ -21,10 +21,11 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# Result folder, RTL files and log name
 define synthesize
-	rm -rf $(BUILD)/synth
-	@mkdir -p $(BUILD)/synth/reports
-	$(call timed,1_synth,$(SYNTHESIS) tools/synth.tcl $(BUILD)/synth $(SDC_FUNC) $(RTL))
+	rm -rf $(1)
+	@mkdir -p $(1)/reports
+	$(call timed,$(3),$(SYNTHESIS) tools/synth.tcl $(1) $(SDC_FUNC) $(2))
 endef
 
 # ------------------------------------------------------------------------------

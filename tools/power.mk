@@ -33,6 +33,7 @@ SIMULATE := poppy sim --timescale 1ns/1ps
 # netlist keeps the unknown request that the core samples then.
 define netlist_bench
 	$(SIMULATE) -nospecify -initreg random:1 --top $(BENCH_TOP) $(2) $(MACRO_MODELS) $(NETLIST_CELLS) \
+	  $(if $(BENCH_CASE_DIR),-DCASE_DIR=\"$(BENCH_CASE_DIR)\") \
 	  $(BENCH_SOURCES) +test=$(1) +period_ns=$(BENCH_PERIOD) $(4) > $(3) 2>&1
 endef
 
@@ -43,10 +44,11 @@ define load_activity
 endef
 
 # Scan shift on a netlist: netlist, chain lengths, log. The bench compares
-# the chains with the netlist's flop count.
+# the chains with the netlist's flop count, in which spare flops, which no
+# chain holds, are not counted.
 define scan_shift
 	$(SIMULATE) -nospecify --seed 1 --top scan_tb tests/scan/scan_tb.sv $(1) $(MACRO_MODELS) $(NETLIST_CELLS) \
-	  +chains=$(2) +flops=$$(grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1)) > $(3) 2>&1
+	  +chains=$(2) +flops=$$(grep -E '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(1) | grep -vc ' spare_') > $(3) 2>&1
 endef
 
 # Four-state reset run: design sources, log
