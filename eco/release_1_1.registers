@@ -1,0 +1,1 @@
+u_regs.hs_rdata*
