@@ -560,3 +560,95 @@ test_trial_top_timing: trial_top $(TRIAL_TIMING) $(TRIAL_VIEWS)
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL trial_top_timing' $(LOGS)/test_trial_top_timing.log; then \
 	  echo "the boundary timing passed a view of the wrong corner"; exit 1; fi
 	@echo "PASS test_trial_top_timing: the comparison fails on the fast view at SS"
+
+# ------------------------------------------------------------------------------
+# Release 1.1: hit counters, as a change on the routed release 1.0 layout
+# ------------------------------------------------------------------------------
+
+.PHONY: eco eco_sources eco_final eco_handoff eco_checks test_compare_lef
+
+# The patch is applied to a copy of the release 1.0 sources, whose cases are
+# generated anew from the patched model. Release 1.0 stays buildable as it is.
+ECO_PATCH     := eco/release_1_1.patch
+ECO_REGISTERS := eco/release_1_1.registers
+ECO_BUILD     := $(BUILD)/eco
+ECO_SOURCE    := $(ECO_BUILD)/src
+ECO_SYNTH     := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_CHANGES   := $(ECO_BUILD)/layout/changes.tcl
+ECO_ROUTE     := $(ECO_BUILD)/route/5_3_eco.odb
+ECO_FINAL     := $(ECO_BUILD)/final/6_1_final.odb
+ECO_RTL       := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL)) $(ECO_SOURCE)/rtl/hit_counters.sv
+ECO_COPIED    := rtl tb model tests design.json
+
+INPUTS_eco_source  := $(ECO_PATCH) $(RTL) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.py tests/*.py tests/*/*.sv)) \
+                      design.json scripts/eco_design.py
+INPUTS_eco_synth   := $(ECO_SOURCE)/patched $(SDC_FUNC) tools/synth.tcl
+INPUTS_eco_changes := $(SYNTH) $(ECO_SYNTH) $(FINAL) $(ECO_REGISTERS) scripts/eco_patch.py scripts/netlist.py
+INPUTS_eco_route   := $(FINAL) $(ECO_CHANGES) $(REPORTS)/scan_chains.txt $(SDC_FUNC) $(SETTINGS) \
+                      flow/functional_eco.tcl flow/pin_strips.tcl flow/stage_reports.tcl
+
+eco_sources: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/patched: $(BUILD)/hash/eco_source.sha256
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	cd $(ECO_SOURCE) && python3 tests/gen_cases.py > /dev/null
+	python3 scripts/eco_design.py --design $(ECO_SOURCE)/design.json --source $(ECO_SOURCE) \
+	  --output $(ECO_BUILD)/design.json
+	cd $(ECO_SOURCE) && sha256sum $(patsubst $(ECO_SOURCE)/%,%,$(ECO_RTL)) > patched
+
+$(ECO_RTL): $(ECO_SOURCE)/patched ;
+
+$(ECO_SYNTH): $(BUILD)/hash/eco_synth.sha256
+	$(call synthesize,$(ECO_BUILD)/synth,$(ECO_RTL),eco_synth)
+
+# Cells and connections that the new netlist needs in the routed layout: the
+# new registers and the release registers whose next state the patch changes,
+# which the patch's register list names, each with its fan-in cone
+$(ECO_CHANGES): $(BUILD)/hash/eco_changes.sha256
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --old $(SYNTH) --new $(ECO_SYNTH) --layout $(FINAL_DEF:.def=.v) \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --changed ,$(file < $(ECO_REGISTERS))) \
+	  --output $@ | tee $(@D)/changes.txt
+
+# The change on the routed layout, with its repair and routing
+$(ECO_ROUTE): $(BUILD)/hash/eco_route.sha256
+	@mkdir -p $(@D) $(ECO_BUILD)/reports
+	$(call timed,eco_functional,FLOW_IN=$(FINAL) FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_REPORTS=$(ECO_BUILD)/reports FLOW_PATCH=$(ECO_CHANGES) FLOW_SCAN_REPORT=$(REPORTS)/scan_chains.txt \
+	  $(LAYOUT) flow/functional_eco.tcl)
+
+# Fill, GDS, picture and hand-off views come from the release 1.0 stages run
+# on the changed layout. The floorplan check compares it with the release
+# floorplan, which the change keeps.
+ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_ROUTE) -o $(ECO_BUILD)/floorplan/2_2_macros.odb
+
+eco_final: $(ECO_ROUTE) $(MACROS)
+	@mkdir -p $(ECO_BUILD)/floorplan
+	cp $(MACROS) $(MACROS:.odb=.def) $(ECO_BUILD)/floorplan/
+	$(ECO_MAKE) final gds layout_picture
+
+eco_handoff: eco_final
+	$(ECO_MAKE) handoff
+
+eco: eco_handoff
+
+# The own checks of the changed layout; its power loads run the release 1.0
+# bench, which reads no hit counter
+eco_checks: eco_handoff
+	@status=0; \
+	python3 scripts/compare_lef.py --reference $(HANDOFF)/$(DESIGN).lef \
+	  --changed $(ECO_BUILD)/handoff/$(DESIGN).lef || status=1; \
+	$(ECO_MAKE) -k check_handoff check_handoff_sdc trial_top_timing clock_gating scan_sim reset_sim power \
+	  RTL="$(ECO_RTL)" || status=1; \
+	exit $$status
+
+# The comparison must fail on a copy of the release abstract with one pin moved
+test_compare_lef: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py
+	@mkdir -p $(LOGS)
+	sed -E '0,/^( *RECT +)([0-9.]+)/s//\11\2/' $< > $(LOGS)/moved_pin.lef
+	@if cmp -s $< $(LOGS)/moved_pin.lef; then echo "no pin was moved"; exit 1; fi
+	@if python3 scripts/compare_lef.py --reference $< --changed $(LOGS)/moved_pin.lef; then \
+	  echo "the comparison passed a moved pin"; exit 1; fi
+	@echo "PASS test_compare_lef: the comparison fails on a moved pin"

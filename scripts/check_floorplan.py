@@ -459,7 +459,11 @@ def main():
 
     # Scan chains
     chains = trace_chains(netlist, design)
-    flops = {name for name, component in design["components"].items() if SCAN_FLOP.match(component["master"])}
+    # Spare flops stay out of the chains
+    flops = {name for name, component in design["components"].items()
+             if SCAN_FLOP.match(component["master"]) and not name.startswith("spare_")}
+    spares = sum(1 for name, component in design["components"].items()
+                 if SCAN_FLOP.match(component["master"]) and name.startswith("spare_"))
     chained = [flop for flop_list, _ in chains.values() for flop in flop_list]
     lengths = [len(flop_list) for flop_list, _ in chains.values()]
     failures.report(len(chains) == SCAN_CHAINS and int(settings.get("scan_chains", 0)) == SCAN_CHAINS,
@@ -469,7 +473,7 @@ def main():
     unended = [chain for chain, (_, ending) in chains.items() if ending != f"scan_out[{chain}]"]
     failures.report(not unended, "chain ends", f"{len(unended)} chains that do not reach their scan output {unended[:4]}")
     failures.report(len(chained) == len(set(chained)) == len(flops), "chain cover",
-                    f"{len(set(chained))} of {len(flops)} scan flops in chains")
+                    f"{len(set(chained))} of {len(flops)} scan flops in chains, {spares} spare flops outside")
     mixed = []
     domains = defaultdict(int)
     for chain, (flop_list, _) in sorted(chains.items()):

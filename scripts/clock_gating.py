@@ -24,6 +24,8 @@ def clock_source(netlist, net):
             return "port" if net in netlist.ports else "undriven"
         if GATES.match(instance.master):
             return "gate"
+        if instance.master.startswith("TIE"):
+            return "tie"
         if not (REPEATERS.match(instance.master) or INVERTERS.match(instance.master) or instance.master == "assign"):
             return "logic"
         net = netlist.input_nets(instance)[0]
@@ -47,22 +49,24 @@ def main():
         print(f"FAIL clock_gating: no flops in {arguments.netlist}")
         return 1
 
+    # A flop with a tied clock is a spare cell, not a register of the design
     sources = Counter()
     ungated = Counter()
     for flop in flops:
         source = clock_source(netlist, flop.pins["CLK"][0])
         sources[source] += 1
-        if source != "gate":
+        if source not in ("gate", "tie"):
             ungated[flop.name.split(".")[0]] += 1
+    registers = len(flops) - sources["tie"]
 
-    share = sources["gate"] / len(flops)
+    share = sources["gate"] / max(1, registers)
     print(f"Netlist {arguments.netlist}")
     for source, count in sorted(sources.items()):
         print(f"  clocked from {source:<9} {count:6d}")
     for prefix, count in ungated.most_common():
         print(f"  ungated in {prefix:<20} {count:6d}")
     verdict = "PASS" if share >= GATED_SHARE else "FAIL"
-    print(f"{verdict} clock_gating: {sources['gate']} of {len(flops)} flops ({100 * share:.1f}%) "
+    print(f"{verdict} clock_gating: {sources['gate']} of {registers} flops ({100 * share:.1f}%) "
           f"behind clock gates, target {100 * GATED_SHARE:.0f}%")
     return 0 if verdict == "PASS" else 1
 
