@@ -72,24 +72,28 @@ layout_picture: $(LAYOUT_IMAGE)
 
 # CI: the flow through global placement and scan stitching, its checks, and
 # the proof of its netlist against the RTL
-ci: checks check_floorplan test_check_floorplan equivalence
+ci: checks check_floorplan test_check_floorplan test_compare_lef equivalence
 
 # Every check of the project in CI order, with a summary line
 check:
 	scripts/run_checks.sh
 
-# Sign-off: the layout to GDS and the hand-off views, the sign-off command,
-# then the project's own checks on the final netlist. The own checks run
-# even when the command fails, so that every miss is reported. A new
+# Sign-off: the layout to GDS and the hand-off views of release 1.0 and of
+# the change of release 1.1, then for each release the sign-off command and
+# the project's own checks on its final netlist. The own checks run even
+# when the command fails, so that every miss is reported. A new
 # layout's figures are written to the run table with SIGNOFF_ARGS=--record.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) all handoff
+	$(MAKE) eco
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check_floorplan check_handoff check_handoff_sdc trial_top_timing clock_gating scan_sim reset_sim power || status=1; \
+	signoff run signoff/$(DESIGN)_1_1.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1_1 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco_checks || status=1; \
 	exit $$status
 
 clean:
@@ -634,18 +638,20 @@ eco_handoff: eco_final
 
 eco: eco_handoff
 
-# The own checks of the changed layout; its power loads run the release 1.0
-# bench, which reads no hit counter
+# The own checks of the changed layout, with the patched RTL and bench
 eco_checks: eco_handoff
 	@status=0; \
 	python3 scripts/compare_lef.py --reference $(HANDOFF)/$(DESIGN).lef \
 	  --changed $(ECO_BUILD)/handoff/$(DESIGN).lef || status=1; \
 	$(ECO_MAKE) -k check_handoff check_handoff_sdc trial_top_timing clock_gating scan_sim reset_sim power \
-	  RTL="$(ECO_RTL)" || status=1; \
+	  RTL="$(ECO_RTL)" BENCH_SOURCES="$(addprefix $(ECO_SOURCE)/,$(BENCH_SOURCES))" \
+	  BENCH_CASE_DIR=$(ECO_SOURCE)/tests/cases/ || status=1; \
 	exit $$status
 
-# The comparison must fail on a copy of the release abstract with one pin moved
-test_compare_lef: $(HANDOFF)/$(DESIGN).lef scripts/compare_lef.py
+# The comparison must fail on a copy of an abstract with one pin moved
+COMPARE_LEF_CASE := tests/cases/check_handoff_bad/$(DESIGN).lef
+
+test_compare_lef: $(COMPARE_LEF_CASE) scripts/compare_lef.py
 	@mkdir -p $(LOGS)
 	sed -E '0,/^( *RECT +)([0-9.]+)/s//\11\2/' $< > $(LOGS)/moved_pin.lef
 	@if cmp -s $< $(LOGS)/moved_pin.lef; then echo "no pin was moved"; exit 1; fi

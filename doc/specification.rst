@@ -824,8 +824,9 @@ group and the cell's index. A group holds two inverters (INVx2), one buffer
 scan flip-flop (SDFHx1). The kit has no multiplexer cell, so an AO22
 with one of the inverters serves as one. The flip-flops are not marked
 dont_touch, because that stops the clock tree builder of a later full
-build. A spare flip-flop has its clock tied low, is in no scan chain,
-and counts as a flip-flop neither in the scan shift simulation nor in
-the clock gating share. The count of groups and its reason are given in
+build. A spare flip-flop takes its clock from the nearest leaf of the
+core clock, so that it is timed like every register, while its other
+inputs are tied. It is in no scan chain, and counts as a flip-flop
+neither in the scan shift simulation nor in the clock gating share. The count of groups and its reason are given in
 the change's run record, with the change's own targets.
 

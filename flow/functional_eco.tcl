@@ -510,7 +510,8 @@ close $report
 # ------------------------------------------------------------------------------
 
 # Groups on a grid over the core, outside the notch and the macros, each
-# with its inputs on a tie cell of its own
+# with its inputs on a tie cell of its own. The spare flop's clock pin is on
+# the nearest leaf of the core clock, so that it is timed and ready for use.
 set spare_group {
   INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
   NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
@@ -561,18 +562,23 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     set index 0
     foreach cell $spare_group {
       set inst [odb::dbInst_create $block [master $cell] "spare_${groups}_$index"]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect [nearest_leaf [eco_net {port clk}] $inst]
+        } else {
           $iterm connect $low
         }
       }
       lappend spares $inst
       incr index
     }
-    foreach inst [lrange $spares end-$index end] {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
     incr groups
   }
 }
@@ -597,7 +603,11 @@ proc lock_release {lock} {
   }
 }
 
+# The new cells are packed around the register file, where the release
+# is already dense, so each keeps a site free on both sides to leave the
+# router room
 global_connect
+set_placement_padding -instances [lmap inst [concat $new_cells $spares] { $inst getName }] -left 1 -right 1
 lock_release 1
 detailed_placement
 lock_release 0
@@ -716,6 +726,12 @@ proc route_change {} {
     -output_drc $prefix.drc.rpt
   foreach strip $pin_strips {
     odb::dbObstruction_destroy $strip
+  }
+  set report [open $prefix.drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+  if {$markers} {
+    error "the router left $markers violations, see $prefix.drc.rpt"
   }
   check_antennas -report_file $prefix.antenna.txt
   global_connect

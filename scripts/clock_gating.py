@@ -24,8 +24,6 @@ def clock_source(netlist, net):
             return "port" if net in netlist.ports else "undriven"
         if GATES.match(instance.master):
             return "gate"
-        if instance.master.startswith("TIE"):
-            return "tie"
         if not (REPEATERS.match(instance.master) or INVERTERS.match(instance.master) or instance.master == "assign"):
             return "logic"
         net = netlist.input_nets(instance)[0]
@@ -49,15 +47,19 @@ def main():
         print(f"FAIL clock_gating: no flops in {arguments.netlist}")
         return 1
 
-    # A flop with a tied clock is a spare cell, not a register of the design
+    # Spare flops hold no register of the design
     sources = Counter()
     ungated = Counter()
+    spares = 0
     for flop in flops:
+        if flop.name.startswith("spare_"):
+            spares += 1
+            continue
         source = clock_source(netlist, flop.pins["CLK"][0])
         sources[source] += 1
-        if source not in ("gate", "tie"):
+        if source != "gate":
             ungated[flop.name.split(".")[0]] += 1
-    registers = len(flops) - sources["tie"]
+    registers = len(flops) - spares
 
     share = sources["gate"] / max(1, registers)
     print(f"Netlist {arguments.netlist}")
@@ -66,6 +68,8 @@ def main():
     for prefix, count in ungated.most_common():
         print(f"  ungated in {prefix:<20} {count:6d}")
     verdict = "PASS" if share >= GATED_SHARE else "FAIL"
+    if spares:
+        print(f"  spare flops left out       {spares:6d}")
     print(f"{verdict} clock_gating: {sources['gate']} of {registers} flops ({100 * share:.1f}%) "
           f"behind clock gates, target {100 * GATED_SHARE:.0f}%")
     return 0 if verdict == "PASS" else 1
