@@ -589,7 +589,7 @@ INPUTS_eco_source  := $(ECO_PATCH) $(RTL) $(sort $(wildcard tb/*.sv tb/macros/*.
 INPUTS_eco_synth   := $(ECO_SOURCE)/patched $(SDC_FUNC) tools/synth.tcl
 INPUTS_eco_changes := $(SYNTH) $(ECO_SYNTH) $(FINAL) $(ECO_REGISTERS) scripts/eco_patch.py scripts/netlist.py
 INPUTS_eco_route   := $(FINAL) $(ECO_CHANGES) $(REPORTS)/scan_chains.txt $(SDC_FUNC) $(SETTINGS) \
-                      flow/functional_eco.tcl flow/pin_strips.tcl flow/stage_reports.tcl
+                      flow/functional_eco.tcl flow/eco_reports.tcl flow/pin_strips.tcl flow/stage_reports.tcl
 
 eco_sources: $(ECO_SOURCE)/patched
 
@@ -622,6 +622,8 @@ $(ECO_ROUTE): $(BUILD)/hash/eco_route.sha256
 	$(call timed,eco_functional,FLOW_IN=$(FINAL) FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) \
 	  FLOW_REPORTS=$(ECO_BUILD)/reports FLOW_PATCH=$(ECO_CHANGES) FLOW_SCAN_REPORT=$(REPORTS)/scan_chains.txt \
 	  $(LAYOUT) flow/functional_eco.tcl)
+	$(call timed,eco_reports,FLOW_IN=$@ FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(ECO_BUILD)/reports \
+	  $(LAYOUT) flow/eco_reports.tcl)
 
 # Fill, GDS, picture and hand-off views come from the release 1.0 stages run
 # on the changed layout. The floorplan check compares it with the release

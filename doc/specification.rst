@@ -15,7 +15,11 @@ TIE spectrum to separate periodic from random jitter. Control is APB3 on
 its own 125 MHz clock.
 
 The block is the level ``trigger_engine``. It is implemented flat on
-ASAP7 with about 50,000 standard cells and nine SRAM macros, and the ASIC
+ASAP7 with 57,411 standard cells after synthesis and nine SRAM macros.
+This is the measured size that replaces the plan's estimate of about
+50,000 cells: the 64 bound evaluators alone take about 37,000 cells at
+S = 4, the smallest of the segment counts 4, 8 and 16 that the plan
+allows (run R001). The ASIC
 carries four instances, one per input channel. Ports, registers and the
 rules at the boundary are given in the interface description (document
 "Eye-Mask and Jitter Trigger Engine: Interface"). This document defines

@@ -742,6 +742,10 @@ proc route_change {} {
   lock_release 1
 }
 
+# The port budgets count from a register near the mean clock arrival, which
+# the constraints pick anew on the changed tree
+read_sdc $::env(FLOW_SDC)
+
 # Setup first on placement estimates, which brings the new logic near its
 # sizes before it is routed. The release nets are left alone here, since
 # their estimates are coarser than the extraction that signed them off.
@@ -808,6 +812,6 @@ foreach {chain count} $added {
 }
 close $report
 puts [read [open $prefix.change.txt]]
-
-source [file join [file dirname [info script]] stage_reports.tcl]
-puts "misses after the stage: [expr {[llength [misses]] ? [join [misses] {, }] : {none}}]"
+if {[llength $found]} {
+  error "the change still misses: [join $found {, }]"
+}

@@ -19,7 +19,7 @@ from netlist import FLOPS, GATES, INVERTERS, PHYSICAL, REPEATERS, Netlist, plain
 
 FULL_LOAD = "workload"
 LIMITS    = {"idle": 0.15, "mask_alone": 0.55}
-UNITS     = ["u_front", "u_mask", "u_trigger", "u_jitter", "u_regs", "u_apb"]
+UNITS     = ["u_front", "u_mask", "u_trigger", "u_hits", "u_jitter", "u_regs", "u_apb"]
 GROUPS    = UNITS + ["clock tree", "top"]
 CLOCKS    = ["clk", "apb_pclk"]
 
@@ -40,10 +40,12 @@ REGISTER_GROUPS = [
     ("bound evaluators",         r"u_mask\.u_array\.g_point\["),
     ("segment tables, arming",   r"u_mask\.u_array\.(base_entry|delta_entry|bound_min|bound_max)|u_mask\.u_arming\."),
     ("trigger and records",      r"u_trigger\.|u_mask\.u_array\.hit_"),
+    ("hit counters",             r"u_hits\."),
     ("histogram, record control", r"u_jitter\.(g_lane|hist_|histogram_|word_|u_record\.)"),
     ("spectrum",                 r"u_jitter\.(u_goertzel|u_window\.|ev_bin_updates)"),
     ("finish",                   r"u_jitter\.u_finish\."),
     ("registers, APB",           r"u_regs\.|u_apb\.|u_core_reset\.|u_apb_reset\.|scan_out_gate"),
+    ("spare cells",              r"spare_"),
 ]
 
 # Clock tree branches below the unit-level gates. Buffers and inferred gates
@@ -205,7 +207,7 @@ def unit_of(name):
     prefix = name.split(".")[0]
     if prefix in UNITS:
         return prefix
-    if "." in name or name.startswith("scan_out_gate"):
+    if "." in name or name.startswith(("scan_out_gate", "spare_")):
         return "top"
     return None
 
