@@ -769,7 +769,8 @@ flag, which is reset. Every group stays stopped between hit words and
 between reads, so the gating share does not fall. The unit adds 207
 flip-flops and seven clock gates, none with more than 32 flip-flops, so
 that each gate can drive its flip-flops without a tree below it (an
-ICGx5 takes about 25 fF within the 60 ps sink slew). Each ``hit_cond``
+ICGx8DC takes their 15 fF of clock pins and about 25 fF of wire within
+the 60 ps sink slew, which an ICGx5 exceeded at TT). Each ``hit_cond``
 flip-flop gains one load, a population count input. The read
 multiplexer of the register file gains the three addresses and STATUS
 bit 8, which changes the next state of its 32 read data registers and
@@ -795,8 +796,10 @@ database:
 #. The fill is removed and the new cells are placed at the mean place of
    the cells they connect to.
 #. Each new clock gate takes the place of the nearest leaf buffer of its
-   clock, fed from that buffer's input and sized to ICGx5, so that its
-   flip-flops are clocked with their neighbours. Each new flip-flop is
+   clock, fed from that buffer's input and sized to ICGx8DC, so that its
+   flip-flops are clocked with their neighbours. Each gate takes a leaf
+   of its own, so that no branch of the release tree gains more than one
+   load. Each new flip-flop is
    placed into the scan chain of the nearest release flip-flop of its
    clock, just ahead of it, so that no chain end moves, and the stage
    writes the new chain lengths.

@@ -350,3 +350,64 @@ the two draws with the reason.
                                             the same bank is written again, and the bank bit only decides
                                             which half of each state memory holds the states.
    ======================================== ===================================================================
+
+
+5 Release 1.1
+=============
+
+The patch of release 1.1 changes the model, its self-test, the case
+generator and the bench, written from the specification by an author
+other than the RTL's. The bench keeps its eleven runs, which read the
+cases from the case folder that a define names, so that the patched
+bench reads the cases that the patched generator writes into the copy.
+Every hit counter read follows a POINTS_TESTED read in the same burst.
+The bench also fails when a hit counter is above POINTS_TESTED, and
+when a counter that a case lists as equal to POINTS_TESTED differs from
+it, whenever the burst executes. The table lists what each run adds.
+
+.. table:: Release 1.1 additions to the bench runs
+
+   ====================================== ======================================================================================
+   Run                                    What release 1.1 adds
+   ====================================== ======================================================================================
+   ``workload``                           a burst of POINTS_TESTED and the three hit counters after the load, which must be
+                                          coherent, and reads after the loop section with the upper condition alone
+   ``idle``, ``mask_alone``, ``cdr_lock`` hit counters that stay 0, and STATUS bit 8 in every STATUS read
+   ``core_reset``                         counters that are not 0 during traffic, then a core reset, after which the hit
+                                          counters read 0 before any POINTS_TESTED read, so the copies are cleared too
+   ``reset_trigger``                      the hit counters in the final reads
+   ``mask_bounds``                        counts after each MASK_CTRL setting, with disabled conditions held; exactly 16 points
+                                          of each condition in the section of decided hits; bounds that overlap, so that a point
+                                          counts as eye and as upper or lower hit, with all conditions on, the eye off and the
+                                          bands off; reads without a new POINTS_TESTED read, which return the old copy; two
+                                          bursts during hit traffic, each followed by CLEAR
+   ``record_burst``                       the counters before and after a CLEAR
+   ``registers``                          reset values, ignored writes, START that keeps and CLEAR that clears counters and
+                                          copies, and the undefined word now probed at 0x0A8
+   ====================================== ======================================================================================
+
+The new checks were seen to fail. On the release 1.0 RTL the 1.1 cases
+fail in every run, on STATUS bit 8 and on the hit counter reads. The
+check that no counter exceeds POINTS_TESTED cannot fail on release 1.0,
+so it was shown to fail on a copy of the 1.1 RTL whose hit counter
+addresses returned the live counters instead of the copies, where
+``mask_bounds`` failed 14 times, and on a case edited through the case
+folder. The model's self-test gained a test of the counters (overlap,
+the edge at which a word counts, disabled conditions, START, CLEAR,
+copies, wrap and the core reset), which fails on a model with the
+counters broken on purpose.
+
+Two rules are not tested by a bench run. The edge at which a word is
+counted (edge 11 of the word, interface section 3) is checked in the
+model's self-test only, because the bench cannot place a transfer at a
+chosen edge inside the handshake's window of five cycles. A
+POINTS_TESTED read that ends with ``apb_pslverr`` takes no copy in the
+RTL and in the model, and no run makes such a read.
+
+On the patched RTL the sign-off mutant run catches 28 of 30 mutants
+(93.3%) over all modules and 19 of 20 (95.0%) in control logic, and
+coverage is 98.8% of lines and 98.5% of branches (run R017). The draw
+holds one mutant in the hit counters, an input of the eye count stuck
+at 0, which ``mask_bounds`` catches. The three survivors are the crossing
+path gate enable, the mask array gate's busy term and the Goertzel state
+bank of the table in section 4, for the reasons given there.
