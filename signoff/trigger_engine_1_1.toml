@@ -36,6 +36,28 @@ built     = "build/eco/reports/frozen_except.toml"
 # Goals of the change
 # ------------------------------------------------------------------
 
+# From the comparison of the two syntheses: 1,337 new cells (207 flops,
+# 7 gates, 1,123 gates of logic), 13 spare groups of 12 cells, and a
+# fifth of the new logic again for repair and hold buffers. The removed
+# cells are the release read multiplexer's gates that the new one does
+# not reuse, 555 by the change stage's sweep. Each new cell brings about
+# 1.6 nets, and the router moves some release nets beside them.
+[[goal]]
+figure = "cells_added"
+max    = 1800
+
+[[goal]]
+figure = "cells_removed"
+max    = 600
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4000
