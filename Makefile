@@ -17,7 +17,8 @@ export THREADS      ?= 8
 # A fresh checkout has no build folder
 $(shell mkdir -p $(BUILD))
 
-RTL          := rtl/trigger_pkg.sv $(filter-out rtl/trigger_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL  := rtl/trigger_pkg.sv $(filter-out rtl/trigger_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL          := $(RELEASE_RTL)
 SDC_FUNC     := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT    := constraints/$(DESIGN)_shift.sdc
 SETTINGS     := flow/settings.tcl flow/load.tcl
@@ -581,10 +582,10 @@ ECO_SYNTH     := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_CHANGES   := $(ECO_BUILD)/layout/changes.tcl
 ECO_ROUTE     := $(ECO_BUILD)/route/5_3_eco.odb
 ECO_FINAL     := $(ECO_BUILD)/final/6_1_final.odb
-ECO_RTL       := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL)) $(ECO_SOURCE)/rtl/hit_counters.sv
+ECO_RTL       := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RELEASE_RTL)) $(ECO_SOURCE)/rtl/hit_counters.sv
 ECO_COPIED    := rtl tb model tests design.json
 
-INPUTS_eco_source  := $(ECO_PATCH) $(RTL) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.py tests/*.py tests/*/*.sv)) \
+INPUTS_eco_source  := $(ECO_PATCH) $(RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.py tests/*.py tests/*/*.sv)) \
                       design.json scripts/eco_design.py
 INPUTS_eco_synth   := $(ECO_SOURCE)/patched $(SDC_FUNC) tools/synth.tcl
 INPUTS_eco_changes := $(SYNTH) $(ECO_SYNTH) $(FINAL) $(ECO_REGISTERS) scripts/eco_patch.py scripts/netlist.py
