@@ -289,3 +289,41 @@ The following rest on estimates or were not checked:
 * The mask-alone power target is missed (section 8).
 * The trial top has no power grid and no typical corner, and its capture
   registers are placeholders for the real capture block.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the hit counters (interface section 3) to the routed
+layout of release 1.0 as a functional change, so the chip team
+integrates it in the place of release 1.0 with the same floorplan. The
+figures of this section come from the change's run R017 and the
+release 1.0 run R016.
+
+.. table:: What release 1.1 changes for the chip
+
+   ============================== ==================================================================
+   Item                           Release 1.1 against release 1.0
+   ============================== ==================================================================
+   Registers                      HITS_EYE, HITS_UPPER and HITS_LOWER at 0x09C to 0x0A4, copied on a
+                                  POINTS_TESTED read; STATUS bit 8 reads 1, so STATUS resets to
+                                  0x100
+   Cells                          1,694 added (156 of them spare cells, 63 hold buffers), 555
+                                  removed, none moved or resized
+   Scan chains                    207 flip-flops added to chains 14 to 17, longest chain 411
+   Internal timing, SS            setup +26.6 ps against +37.4 ps, hold at FF +8.7 ps against +8.5
+   Boundary at the trial top      ``trg_out`` 6 ps later (setup slack 658.4 against 664.7 ps at SS),
+                                  sample paths within 0.7 ps, views within 0.6 ps of flat timing
+   Power, full / idle / mask      18.83 / 2.36 / 12.24 mW against 18.68 / 2.25 / 12.11 mW
+   alone (standard cells, TT)
+   ============================== ==================================================================
+
+The pins, their order and the outline are those of release 1.0, which
+a comparison of the two abstracts confirms (``make eco_checks``). The
+port budgets, the clocks, the reset and scan ports and the latencies
+are unchanged: the trigger fires 10 cycles after the hit word and the
+loop latency is 11 cycles. The hand-off constraints of release 1.1
+count the core clock's budgets from a register of the changed tree,
+which is within 4 ps of the mean arrival, as release 1.0's was. The
+spare cells (13 groups of 12, specification section 9.3) serve
+metal-only changes after the hand-off.
+

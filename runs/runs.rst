@@ -34,6 +34,7 @@ run that decided something has a record beside this table.
    R014  11d1aec sign-off, full    +37.6     0        +4.6      0        0      10,951     r014_closure_signoff.rst
    R015  dfe032f sign-off, full    +37.4     0        +8.5      0        0      10,951     r015_closure_signoff.rst
    R016  15a5a2c sign-off, full    +37.4     0        +8.5      0        0      10,951     r016_release.rst
+   R017  2a089b2 change, sign-off  +26.6     0        +8.7      0        0      11,103     r017_release_1_1_change.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

@@ -20,3 +20,24 @@ trigger_engine,setup_slack_ns,0.037379
 trigger_engine,synth_cells,57411
 trigger_engine,timed_endpoints,40320
 trigger_engine,wire_length_um,377390
+trigger_engine_1_1,bench_crossings_dropped,0
+trigger_engine_1_1,bench_cycles_per_bin_update,32
+trigger_engine_1_1,bench_load_begin_ns,1224.3
+trigger_engine_1_1,bench_load_end_ns,3200.4
+trigger_engine_1_1,bench_loop_latency_cycles,11
+trigger_engine_1_1,bench_points_per_cycle,16
+trigger_engine_1_1,bench_points_untested,0
+trigger_engine_1_1,bench_trigger_latency_cycles,10
+trigger_engine_1_1,cell_area_um2,9829.89
+trigger_engine_1_1,core_area_um2,25124.1
+trigger_engine_1_1,die_area_um2,25828
+trigger_engine_1_1,excepted_endpoints,328
+trigger_engine_1_1,exceptions,14
+trigger_engine_1_1,hold_slack_ns,0.008735
+trigger_engine_1_1,max_delays_ns,0.941
+trigger_engine_1_1,period_ns,0.941
+trigger_engine_1_1,power_mw,52.7897
+trigger_engine_1_1,setup_slack_ns,0.026592
+trigger_engine_1_1,synth_cells,58617
+trigger_engine_1_1,timed_endpoints,41162
+trigger_engine_1_1,wire_length_um,401539
