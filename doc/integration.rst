@@ -295,9 +295,10 @@ The following rest on estimates or were not checked:
 
 Release 1.1 adds the hit counters (interface section 3) to the routed
 layout of release 1.0 as a functional change, so the chip team
-integrates it in the place of release 1.0 with the same floorplan. The
-figures of this section come from the change's run R017 and the
-release 1.0 run R016.
+integrates it in the place of release 1.0 with the same floorplan.
+Release 1.1 is commit ``82d20b3``. The figures of this section come
+from the change's run R017, which its release run R018 repeated, and
+the release 1.0 run R016.
 
 .. table:: What release 1.1 changes for the chip
 

@@ -733,6 +733,8 @@ listed in the table.
 Release 1.0 of the block is commit ``15a5a2c``. Its release run R016
 gave SIGNOFF PASS, and every own check passed but the mask-alone power,
 which ``signoff/pending`` lists, so the block is not signed off for it.
+Release 1.1 (section 9) is commit ``82d20b3``, and its release run R018
+gave SIGNOFF PASS for both releases with the same exception.
 
 9 Release 1.1
 =============

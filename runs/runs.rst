@@ -35,6 +35,7 @@ run that decided something has a record beside this table.
    R015  dfe032f sign-off, full    +37.4     0        +8.5      0        0      10,951     r015_closure_signoff.rst
    R016  15a5a2c sign-off, full    +37.4     0        +8.5      0        0      10,951     r016_release.rst
    R017  2a089b2 change, sign-off  +26.6     0        +8.7      0        0      11,103     r017_release_1_1_change.rst
+   R018  82d20b3 sign-off, both    +26.6     0        +8.7      0        0      11,103     r018_release_1_1.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

@@ -17,8 +17,9 @@ copies that a POINTS_TESTED read takes, so that software reads exact
 hit ratios. It was made as a functional change on the routed layout of
 release 1.0 (commit `15a5a2c`, release run R016), whose pins, outline,
 placement and clock tree it keeps except where the change needs cells
-of its own. The release 1.1 commit and its release run R018 are named
-below once that run has passed.
+of its own. Release 1.1 is commit `82d20b3`, whose release run R018
+rebuilt both releases from a clean checkout and gave SIGNOFF PASS for
+each.
 
 ![Routed layout of release 1.1](doc/images/trigger_engine_1_1.png)
 
@@ -33,7 +34,9 @@ figure of both releases. Release 1.0 figures come from its release run
 R016 on commit `15a5a2c`, `make signoff` from a clean checkout. Release
 1.1 figures come from run R017, in which the change stage ran on the
 release 1.0 layout and the sign-off command and every own check ran on
-the result. Power figures are standard cells at TT from the bench's
+the result. The release run R018 on commit `82d20b3` rebuilt both
+layouts from a clean checkout, the release 1.1 layout byte for byte as
+in R017, and gave the same figures. Power figures are standard cells at TT from the bench's
 activity on each layout (`make power` for 1.0, `make eco_checks` for
 1.1). The change's own targets follow in the second table.
 
@@ -80,9 +83,9 @@ Closed: release 1.0, the full-size RTL and its bench, the layout from
 synthesis to GDS, the hand-off views and the full sign-off run (SIGNOFF
 PASS), with the boundary timed at a trial top. Release 1.1, the hit
 counters as a scripted functional change on the routed release 1.0
-database, with a sign-off configuration of its own, SIGNOFF PASS in run
-R017 and every own check of its layout passing but the mask-alone
-power.
+database, with a sign-off configuration of its own, SIGNOFF PASS in runs
+R017 and R018 and every own check of its layout passing but the
+mask-alone power.
 
 Open, so neither release is **signed off**: the mask-alone power target,
 64.8% of full load in release 1.0 and 65.0% in release 1.1 against 55%.
