@@ -79,22 +79,20 @@ ci: checks check_floorplan test_check_floorplan test_compare_lef equivalence
 check:
 	scripts/run_checks.sh
 
-# Sign-off: the layout to GDS and the hand-off views of release 1.0 and of
-# the change of release 1.1, then for each release the sign-off command and
-# the project's own checks on its final netlist. The own checks run even
-# when the command fails, so that every miss is reported. A new
+# Sign-off: the layout to GDS and the hand-off views, the sign-off command,
+# then the project's own checks on the final netlist. The own checks run
+# even when the command fails, so that every miss is reported. A new
 # layout's figures are written to the run table with SIGNOFF_ARGS=--record.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
+OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc trial_top_timing \
+                clock_gating scan_sim reset_sim power
 
 signoff:
 	$(MAKE) all handoff
-	$(MAKE) eco
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check_floorplan check_handoff check_handoff_sdc trial_top_timing clock_gating scan_sim reset_sim power || status=1; \
-	signoff run signoff/$(DESIGN)_1_1.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1_1 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco_checks || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 clean:
@@ -567,22 +565,27 @@ test_trial_top_timing: trial_top $(TRIAL_TIMING) $(TRIAL_VIEWS)
 	@echo "PASS test_trial_top_timing: the comparison fails on the fast view at SS"
 
 # ------------------------------------------------------------------------------
-# Release 1.1: hit counters, as a change on the routed release 1.0 layout
+# Functional change on the routed layout
 # ------------------------------------------------------------------------------
 
-.PHONY: eco eco_sources eco_final eco_handoff eco_checks test_compare_lef
+.PHONY: change change_sources change_final change_handoff change_checks
 
-# The patch is applied to a copy of the release 1.0 sources, whose cases are
-# generated anew from the patched model. Release 1.0 stays buildable as it is.
-ECO_PATCH     := eco/release_1_1.patch
-ECO_REGISTERS := eco/release_1_1.registers
-ECO_BUILD     := $(BUILD)/eco
+# A change named CHANGE comes as eco/CHANGE.patch on the sources and
+# eco/CHANGE.registers, the release registers whose next state it changes.
+# The patch is applied to a copy, whose cases are generated anew from the
+# patched model, so that the release stays buildable as it is. Its sign-off
+# configuration is signoff/$(DESIGN)_CHANGE.toml.
+CHANGE        ?=
+ECO_PATCH     := eco/$(CHANGE).patch
+ECO_REGISTERS := eco/$(CHANGE).registers
+ECO_BUILD     := $(BUILD)/change
 ECO_SOURCE    := $(ECO_BUILD)/src
 ECO_SYNTH     := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_CHANGES   := $(ECO_BUILD)/layout/changes.tcl
 ECO_ROUTE     := $(ECO_BUILD)/route/5_3_eco.odb
 ECO_FINAL     := $(ECO_BUILD)/final/6_1_final.odb
-ECO_RTL       := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RELEASE_RTL)) $(ECO_SOURCE)/rtl/hit_counters.sv
+ECO_NEW_RTL   := $(if $(CHANGE),$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(ECO_PATCH)))
+ECO_RTL       := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(RELEASE_RTL) $(ECO_NEW_RTL)))
 ECO_COPIED    := rtl tb model tests design.json
 
 INPUTS_eco_source  := $(ECO_PATCH) $(RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.py tests/*.py tests/*/*.sv)) \
@@ -592,9 +595,10 @@ INPUTS_eco_changes := $(SYNTH) $(ECO_SYNTH) $(FINAL) $(ECO_REGISTERS) scripts/ec
 INPUTS_eco_route   := $(FINAL) $(ECO_CHANGES) $(REPORTS)/scan_chains.txt $(SDC_FUNC) $(SETTINGS) \
                       flow/functional_eco.tcl flow/eco_reports.tcl flow/pin_strips.tcl flow/stage_reports.tcl
 
-eco_sources: $(ECO_SOURCE)/patched
+change_sources: $(ECO_SOURCE)/patched
 
 $(ECO_SOURCE)/patched: $(BUILD)/hash/eco_source.sha256
+	@if [ -z "$(CHANGE)" ] || [ ! -f $(ECO_PATCH) ]; then echo "name a change in eco/: make change CHANGE=name"; exit 1; fi
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
@@ -626,23 +630,23 @@ $(ECO_ROUTE): $(BUILD)/hash/eco_route.sha256
 	$(call timed,eco_reports,FLOW_IN=$@ FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(ECO_BUILD)/reports \
 	  $(LAYOUT) flow/eco_reports.tcl)
 
-# Fill, GDS, picture and hand-off views come from the release 1.0 stages run
-# on the changed layout. The floorplan check compares it with the release
+# Fill, GDS, picture and hand-off views come from the release stages run on
+# the changed layout. The floorplan check compares it with the release
 # floorplan, which the change keeps.
 ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_ROUTE) -o $(ECO_BUILD)/floorplan/2_2_macros.odb
 
-eco_final: $(ECO_ROUTE) $(MACROS)
+change_final: $(ECO_ROUTE) $(MACROS)
 	@mkdir -p $(ECO_BUILD)/floorplan
 	cp $(MACROS) $(MACROS:.odb=.def) $(ECO_BUILD)/floorplan/
 	$(ECO_MAKE) final gds layout_picture
 
-eco_handoff: eco_final
+change_handoff: change_final
 	$(ECO_MAKE) handoff
 
-eco: eco_handoff
+change: change_handoff
 
 # The own checks of the changed layout, with the patched RTL and bench
-eco_checks: eco_handoff
+change_checks: change_handoff
 	@status=0; \
 	python3 scripts/compare_lef.py --reference $(HANDOFF)/$(DESIGN).lef \
 	  --changed $(ECO_BUILD)/handoff/$(DESIGN).lef || status=1; \
@@ -650,6 +654,48 @@ eco_checks: eco_handoff
 	  RTL="$(ECO_RTL)" BENCH_SOURCES="$(addprefix $(ECO_SOURCE)/,$(BENCH_SOURCES))" \
 	  BENCH_CASE_DIR=$(ECO_SOURCE)/tests/cases/ || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Earlier releases
+# ------------------------------------------------------------------------------
+
+.PHONY: release
+
+# make release RELEASE=1.1 checks out the release commit in a work tree under
+# the build folder and runs its own make there, the sign-off by default
+RELEASE_COMMIT_1.0 := 15a5a2cdcff7fbda602d3feccfe87049309d9fad
+RELEASE_COMMIT_1.1 := 82d20b30aa9703dc1304f8807760acb4ef36c108
+RELEASE            ?=
+RELEASE_GOALS      ?= signoff
+RELEASE_TREE       := $(BUILD)/releases/$(RELEASE)
+
+release:
+	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then echo "name a release: make release RELEASE=1.0 or 1.1"; exit 1; fi
+	rm -rf $(RELEASE_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))
+	$(MAKE) -C $(RELEASE_TREE) $(RELEASE_GOALS)
+
+$(BUILD)/releases/1.1/build/eco/handoff/$(DESIGN).lef:
+	$(MAKE) release RELEASE=1.1 RELEASE_GOALS="all handoff eco"
+
+# ------------------------------------------------------------------------------
+# Pins and outline against release 1.1
+# ------------------------------------------------------------------------------
+
+.PHONY: compare_lef test_compare_lef release_pins
+
+# Release 1.1's abstract without its obstructions, as make release_pins
+# writes it from that release's own build
+RELEASE_PINS := tests/cases/release_1_1_pins.lef
+
+compare_lef: $(HANDOFF)/$(DESIGN).lef $(RELEASE_PINS) scripts/compare_lef.py
+	python3 scripts/compare_lef.py --reference $(RELEASE_PINS) --changed $<
+
+release_pins: $(BUILD)/releases/1.1/build/eco/handoff/$(DESIGN).lef
+	{ echo "# Pins and outline of the release 1.1 abstract, written by make release_pins"; \
+	  awk '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { layer = $$2 } \
+	    !inside || layer == "OVERLAP" || $$1 == "OBS" || $$1 == "END" { print }' $<; } > $(RELEASE_PINS)
 
 # The comparison must fail on a copy of an abstract with one pin moved
 COMPARE_LEF_CASE := tests/cases/check_handoff_bad/$(DESIGN).lef

@@ -14,6 +14,7 @@
     "rtl/goertzel_coefficient.sv",
     "rtl/goertzel_unit.sv",
     "rtl/histogram_lane.sv",
+    "rtl/hit_counters.sv",
     "rtl/input_stage.sv",
     "rtl/interpolator.sv",
     "rtl/jitter_unit.sv",

@@ -25,6 +25,7 @@ HIST_CFG      = 0x024
 RECORD_LEN    = 0x028
 RATIO         = 0x02C
 HOLDOFF       = 0x030
+MASK_CTRL     = 0x034
 POINTS_TESTED = 0x040
 CROSSINGS     = 0x044
 BIN_UPDATES   = 0x04C
@@ -38,6 +39,9 @@ WINDOWS       = 0x068
 PJ_BINS_LO    = 0x08C
 PJ_BINS_HI    = 0x090
 FRAME_SEQ     = 0x098
+HITS_EYE      = 0x09C
+HITS_UPPER    = 0x0A0
+HITS_LOWER    = 0x0A4
 VERTICES      = 0x400
 HISTOGRAMS    = 0x1000
 
@@ -436,12 +440,15 @@ def steep_run(segments):
     stimulus = NrzStimulus(2e9, rise_sigma=EDGE_RISE, phase=0.15)
     expected = {}
     received = []
+    counted = []
     harness.step(stimulus.word(), sync=1)
     for n in range(1500):
         result = harness.step(stimulus.word())
         word = harness.model.state()
         hits = reference_hits(breakpoints, segments, word["points"], word["word_phi0"],
                               word["word_f"])
+        counted.append((word["word_edge"], [sum(1 for hit in hits if hit[1] >> c & 1)
+                                            for c in range(3)]))
         if hits:
             first = hits[0]
             expected[word["word_timestamp"]] = (first[0], first[1], len(hits), first[2] & 0x3FF,
@@ -455,6 +462,13 @@ def steep_run(segments):
                   (record >> 48) & 0x3FF, record >> 58)
         assert expected.pop(timestamp) == fields, timestamp
     assert all(timestamp > 1490 for timestamp in expected)
+
+    # per-condition hit counts of the words past edge 10
+    passed = harness.model.edge - 10
+    totals = [sum(counts[c] for edge, counts in counted if edge <= passed) for c in range(3)]
+    assert all(totals), totals
+    read = hit_counts(harness)[1:]
+    assert read == totals, (read, totals)
 
 
 def test_r14_steep_s8():
@@ -633,6 +647,82 @@ def test_holdoff():
     assert harness.read(REC_WRITTEN) == 0
 
 
+def hit_counts(harness):
+    return [harness.read(address) for address in (POINTS_TESTED, HITS_EYE, HITS_UPPER, HITS_LOWER)]
+
+
+def test_hit_counters():
+    # Flat bounds: the bands lie inside the eye, so 75 is in the eye and
+    # above the upper band, and -75 in the eye and below the lower band
+    harness = Harness()
+    harness.bound(0, [(0, 100)])
+    harness.bound(1, [(0, -100)])
+    harness.bound(2, [(0, 50)])
+    harness.bound(3, [(0, -50)])
+    harness.write(CMD, 2)
+    harness.write(CTRL, MASK_EN | CDR_EN | SYNC_NCO)
+    assert hit_counts(harness) == [0, 0, 0, 0]
+
+    # every point hits eye and upper, added at the edge of POINTS_TESTED
+    harness.step([75] * 8, sync=1)
+    for _ in range(2):
+        harness.step([75] * 8)
+    for n in range(20):
+        harness.step(valid=0)
+        points, eye, upper, lower = hit_counts(harness)
+        assert eye == upper == points and lower == 0, (n, points, eye, upper)
+        assert (points != 0) == (n >= 7), (n, points)
+    assert hit_counts(harness) == [47, 47, 47, 0]
+    assert harness.read(HIT_WORDS) == 3
+
+    harness.step([-75] * 8)
+    harness.step([-75] * 8)
+    harness.idle_cycles(20)
+    assert hit_counts(harness) == [78, 78, 47, 31]
+
+    # disabled conditions hold even where they are met
+    harness.write(MASK_CTRL, 6)
+    harness.step([75] * 8)
+    harness.step([75] * 8)
+    harness.idle_cycles(20)
+    assert hit_counts(harness) == [109, 78, 78, 31]
+    harness.write(MASK_CTRL, 1)
+    harness.step([200] * 8)
+    harness.idle_cycles(20)
+    assert hit_counts(harness) == [124, 78, 78, 31]
+    assert harness.read(HIT_WORDS) == 7
+
+    # HITS reads return the copies of the last POINTS_TESTED read
+    harness.write(MASK_CTRL, 7)
+    harness.step([75] * 8)
+    harness.idle_cycles(20)
+    assert [harness.read(address) for address in (HITS_EYE, HITS_UPPER, HITS_LOWER)] == [78, 78, 31]
+    assert hit_counts(harness) == [139, 93, 93, 31]
+
+    # START keeps the counters and copies, CLEAR clears both
+    harness.write(CMD, 1)
+    assert [harness.read(address) for address in (HITS_EYE, HITS_UPPER, HITS_LOWER)] == [93, 93, 31]
+    assert hit_counts(harness) == [139, 93, 93, 31]
+    harness.write(CMD, 4)
+    assert [harness.read(address) for address in (HITS_EYE, HITS_UPPER, HITS_LOWER)] == [0, 0, 0]
+    assert hit_counts(harness) == [0, 0, 0, 0]
+
+    # 32-bit wrap
+    harness.model.counters.hits_eye = (1 << 32) - 10
+    harness.step([75] * 8)
+    harness.idle_cycles(20)
+    assert hit_counts(harness) == [15, 5, 15, 0]
+
+    # cleared by the core reset, copies included
+    for _ in range(4):
+        harness.model.cycle(0, [0] * 8, 0, 0, 1)
+    for _ in range(4):
+        harness.model.cycle(1, [0] * 8, 0, 0, 1)
+    assert [harness.read(address) for address in (HITS_EYE, HITS_UPPER, HITS_LOWER)] == [0, 0, 0]
+    assert hit_counts(harness) == [0, 0, 0, 0]
+    assert harness.read(STATUS) >> 8 == 1
+
+
 def test_r13_reset_timing():
     # rst_n sampled low two edges before a hit's trigger edge
     harness = Harness()
@@ -653,7 +743,7 @@ def test_r13_reset_timing():
     outputs = [model.cycle(1, [5] * 8, 1, 0, 1) for _ in range(12)]
     records = [result["trg_rec_data"] for result in outputs if result["trg_rec_valid"]]
     assert records == [], "mask unarmed after reset"
-    assert model.apb(STATUS, 0, 0) == (0, 0)
+    assert model.apb(STATUS, 0, 0) == (1 << 8, 0)
     hit_setup(harness)
     model.cycle(1, [5] * 8, 1, 0, 1)
     outputs = [model.cycle(1, [5] * 8, 1, 0, 1) for _ in range(11)]
@@ -686,6 +776,7 @@ TESTS = [
     test_point_15_before_lost_word,
     test_frame_sequence,
     test_holdoff,
+    test_hit_counters,
     test_r13_reset_timing,
 ]
 

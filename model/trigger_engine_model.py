@@ -5,7 +5,7 @@
 
 from .front_end import FrontEnd, interpolate, time_interval_errors
 from .jitter import CLEAR, DONE, RUN, WAIT, JitterUnit
-from .mask import ArmedMask, test_points
+from .mask import EYE, LOWER, UPPER, ArmedMask, test_points
 from .trigger import TriggerUnit, record_word
 
 # ----------------------------------------------------------------------------
@@ -27,6 +27,10 @@ RECORD_LEN  = 0x028
 RATIO       = 0x02C
 HOLDOFF     = 0x030
 MASK_CTRL   = 0x034
+POINTS_TESTED = 0x040
+HITS_EYE    = 0x09C
+HITS_UPPER  = 0x0A0
+HITS_LOWER  = 0x0A4
 
 # offset: (reset value, writable bits)
 SETTINGS = {
@@ -105,7 +109,7 @@ class Counters:
 
     __slots__ = ("points_tested", "crossings", "cross_dropped", "bin_updates", "hit_words",
                  "triggers", "record_written", "record_dropped", "tie_sum", "tie_count",
-                 "windows", "interrupts", "record_done", "spectrum_done", "drop_event")
+                 "windows", "hits_eye", "hits_upper", "hits_lower", "hits_copy", "interrupts", "record_done", "spectrum_done", "drop_event")
 
     def __init__(self):
         self.clear()
@@ -126,6 +130,10 @@ class Counters:
         self.tie_sum = 0
         self.tie_count = 0
         self.windows = 0
+        self.hits_eye = 0
+        self.hits_upper = 0
+        self.hits_lower = 0
+        self.hits_copy = (0, 0, 0)
 
 
 # ----------------------------------------------------------------------------
@@ -220,11 +228,15 @@ class TriggerEngineModel:
         trigger = 0
         entry = self.ring[(edge - TIE_STAGE) & 15]
         if entry is not None and entry[1] == edge - TIE_STAGE:
-            timestamp, capture_edge, errors, timed, dropped, tested, hit, _, _, word_settings = entry
+            (timestamp, capture_edge, errors, timed, dropped, tested, hit, _, _, word_settings,
+             conditions) = entry
             if tested:
                 counters.points_tested += tested
                 if hit is not None:
                     counters.hit_words += 1
+                    counters.hits_eye += conditions[0]
+                    counters.hits_upper += conditions[1]
+                    counters.hits_lower += conditions[2]
                     if self.trigger_unit.fire(capture_edge, word_settings.holdoff):
                         trigger = 1
                         counters.triggers += 1
@@ -267,6 +279,7 @@ class TriggerEngineModel:
         dropped = 0
         tested = 0
         hit = None
+        conditions = None
         total = 0
         points = None
 
@@ -287,17 +300,24 @@ class TriggerEngineModel:
                     tested = used
                     hits = test_points(points, phase, frequency, ranges, used)
                     if hits:
+                        flags = [settings.armed_mask.conditions(
+                                     ((phase + k * frequency) & 0xFFFFFF) >> 12, points[k],
+                                     settings.mask_control)
+                                 for k in hits]
                         first = hits[0]
                         ph = ((phase + first * frequency) & 0xFFFFFF) >> 12
-                        flags = settings.armed_mask.conditions(ph, points[first],
-                                                               settings.mask_control)
-                        hit = (first, flags, len(hits), points[first], ph >> 6)
+                        hit = (first, flags[0], len(hits), points[first], ph >> 6)
+
+                        # A point inside the eye and beyond a band counts in both
+                        conditions = (sum(1 for flag in flags if flag & EYE),
+                                      sum(1 for flag in flags if flag & UPPER),
+                                      sum(1 for flag in flags if flag & LOWER))
         if not settings.cdr_enable:
             front_end.disable()
 
         front_end.advance(phase, frequency, total, settings)
         self.ring[capture_edge & 15] = (timestamp, capture_edge, errors, timed, dropped, tested,
-                                        hit, phase, frequency, settings)
+                                        hit, phase, frequency, settings, conditions)
         self.last_word = (capture_edge, timestamp, points, phase, frequency, errors, hit)
 
     # ------------------------------------------------------------------------
@@ -379,7 +399,8 @@ class TriggerEngineModel:
                   | jitter_unit.finish_busy << 3
                   | jitter_unit.frame_valid << 4
                   | jitter_unit.front << 5
-                  | (self.armed_mask is not None) << 7)
+                  | (self.armed_mask is not None) << 7
+                  | 1 << 8)
         return {
             0x000: IDENTIFICATION,
             CTRL: self.registers[CTRL],
@@ -395,7 +416,7 @@ class TriggerEngineModel:
             RATIO: self.registers[RATIO],
             HOLDOFF: self.registers[HOLDOFF],
             MASK_CTRL: self.registers[MASK_CTRL],
-            0x040: counters.points_tested,
+            POINTS_TESTED: counters.points_tested,
             0x044: counters.crossings,
             0x048: counters.cross_dropped,
             0x04C: counters.bin_updates,
@@ -418,10 +439,17 @@ class TriggerEngineModel:
             0x090: jitter_unit.periodic_bins >> 32,
             0x094: jitter_unit.periodic_count,
             0x098: jitter_unit.frame_sequence,
+            HITS_EYE: counters.hits_copy[0],
+            HITS_UPPER: counters.hits_copy[1],
+            HITS_LOWER: counters.hits_copy[2],
         }
 
     # Offsets of the register region without a register read 0 and take no write.
     def read_register(self, address):
+        # A POINTS_TESTED read takes copies of the hit counters at its own edge
+        if address == POINTS_TESTED:
+            counters = self.counters
+            counters.hits_copy = (counters.hits_eye, counters.hits_upper, counters.hits_lower)
         return self.read_map().get(address, 0) & WORD_MASK, 0
 
     def oscillator_word(self):

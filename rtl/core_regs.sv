@@ -67,6 +67,13 @@ module core_regs
   input  logic [2:0]  ev_tie_count,
   input  logic        ev_window,
 
+  // Hit counters
+  output logic        hits_clear,
+  output logic        hits_copy,
+  input  logic [31:0] hits_eye,
+  input  logic [31:0] hits_upper,
+  input  logic [31:0] hits_lower,
+
   // Oscillator readback
   input  logic [23:0] nco_phase,
   input  logic [23:0] nco_freq,
@@ -141,6 +148,9 @@ module core_regs
   localparam logic [7:0] PJ_BINS_HI    = 8'h90;
   localparam logic [7:0] PJ_COUNT      = 8'h94;
   localparam logic [7:0] FRAME_SEQ     = 8'h98;
+  localparam logic [7:0] HITS_EYE      = 8'h9C;
+  localparam logic [7:0] HITS_UPPER    = 8'hA0;
+  localparam logic [7:0] HITS_LOWER    = 8'hA4;
 
   localparam logic [31:0] ID_VALUE = 32'h5452_4731;
 
@@ -520,6 +530,12 @@ module core_regs
     end
   end
 
+  // The hit counters clear with POINTS_TESTED, and a read of POINTS_TESTED
+  // takes their copies at its own edge
+  assign hits_clear = clear_command;
+  assign hits_copy  = execute & ~request_write & ~request_error & in_registers & register_page &
+                      (offset == POINTS_TESTED);
+
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
@@ -532,7 +548,7 @@ module core_regs
       ID:            register_data = ID_VALUE;
       CTRL:          register_data = {26'd0, control};
       CMD:           register_data = '0;
-      STATUS:        register_data = {24'd0, armed, arming, frame_front, frame_valid, finish_busy, rec_state};
+      STATUS:        register_data = {23'd0, 1'b1, armed, arming, frame_front, frame_valid, finish_busy, rec_state};
       IRQ_STATUS:    register_data = {28'd0, irq_status};
       IRQ_ENABLE:    register_data = {28'd0, irq_enable};
       THRESHOLD:     register_data = {7'd0, cfg_hyst, 6'd0, cfg_thr};
@@ -566,6 +582,9 @@ module core_regs
       PJ_BINS_HI:    register_data = res_pj_bins[63:32];
       PJ_COUNT:      register_data = {25'd0, res_pj_count};
       FRAME_SEQ:     register_data = {16'd0, frame_sequence};
+      HITS_EYE:      register_data = hits_eye;
+      HITS_UPPER:    register_data = hits_upper;
+      HITS_LOWER:    register_data = hits_lower;
       default:       register_data = '0;
     endcase
   end

@@ -121,6 +121,13 @@ module trigger_engine
   logic [2:0]  ev_tie_count;
   logic        ev_window;
 
+  // Hit counters
+  logic        hits_clear;
+  logic        hits_copy;
+  logic [31:0] hits_eye;
+  logic [31:0] hits_upper;
+  logic [31:0] hits_lower;
+
   // Oscillator readback
   logic [23:0] nco_phase;
   logic [23:0] nco_freq;
@@ -252,6 +259,11 @@ module trigger_engine
     .ev_tie_sum       (ev_tie_sum),
     .ev_tie_count     (ev_tie_count),
     .ev_window        (ev_window),
+    .hits_clear       (hits_clear),
+    .hits_copy        (hits_copy),
+    .hits_eye         (hits_eye),
+    .hits_upper       (hits_upper),
+    .hits_lower       (hits_lower),
     .nco_phase        (nco_phase),
     .nco_freq         (nco_freq),
     .res_floor        (res_floor),
@@ -371,6 +383,21 @@ module trigger_engine
     .ev_trigger     (ev_trigger),
     .ev_rec_written (ev_rec_written),
     .ev_rec_dropped (ev_rec_dropped)
+  );
+
+  hit_counters u_hits (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .hit_point  (hit_point),
+    .hit_cond   (hit_cond),
+    .hit_tested (hit_tested),
+    .hit_word_9 (ev_hit_word),
+    .clear      (hits_clear),
+    .copy       (hits_copy),
+    .hits_eye   (hits_eye),
+    .hits_upper (hits_upper),
+    .hits_lower (hits_lower)
   );
 
   // --------------------------------------------------------------------------

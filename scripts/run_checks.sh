@@ -36,16 +36,7 @@ signoff_verdict() {
   signoff run signoff/trigger_engine.toml "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $expected"
 }
 
-# The same for release 1.1, on the patched copy of the sources
-release_1_1_verdict() {
-  local expected=$1
-  shift
-  make eco_sources > /dev/null || return 1
-  signoff run signoff/trigger_engine_1_1.toml "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $expected"
-}
-
 run_check bench          signoff_verdict PARTIAL --only lock,design,bench,mutants,coverage --out build/signoff/bench
-run_check bench_1_1      release_1_1_verdict PARTIAL --only lock,design,bench,mutants,coverage --out build/signoff/bench_1_1
 run_check model          python3 -m model.selftest
 run_check flow           make ci
 run_check early          signoff_verdict PARTIAL --early build/place/3_2_scan_stitch.def --out build/signoff/early

@@ -67,10 +67,14 @@ PJ_BINS_LO    = 0x08C
 PJ_BINS_HI    = 0x090
 PJ_COUNT      = 0x094
 FRAME_SEQ     = 0x098
+HITS_EYE      = 0x09C
+HITS_UPPER    = 0x0A0
+HITS_LOWER    = 0x0A4
 
 SETTINGS = (CTRL, THRESHOLD, NCO_FREQ, LOOP_GAIN, HIST_CFG, RECORD_LEN, RATIO, HOLDOFF, MASK_CTRL)
+HITS     = (HITS_EYE, HITS_UPPER, HITS_LOWER)
 COUNTERS = (POINTS_TESTED, CROSSINGS, CROSS_DROPPED, BIN_UPDATES, HIT_WORDS, TRIGGERS,
-            REC_WRITTEN, REC_DROPPED, TIE_SUM, TIE_COUNT, WINDOWS)
+            REC_WRITTEN, REC_DROPPED, TIE_SUM, TIE_COUNT, WINDOWS) + HITS
 RESULTS = (FLOOR_LO, FLOOR_HI, PJ_LO, PJ_HI, RJ_LO, RJ_HI, PJ_BINS_LO, PJ_BINS_HI, PJ_COUNT)
 
 # CTRL bits
@@ -188,11 +192,15 @@ FIGURE_LATENCY    = 3
 FIGURE_LOAD_BEGIN = 4
 FIGURE_LOAD_END   = 5
 FIGURE_LOOP       = 6
+FIGURE_HIT_RATIO  = 7
+FIGURE_HIT_EQUAL  = 8
 
 SLOT_POINTS      = 1
 SLOT_DROPPED     = 2
 SLOT_WINDOWS     = 3
 SLOT_BIN_UPDATES = 4
+SLOT_HIT_POINTS  = 5
+SLOT_HITS        = (6, 7, 8)
 
 # Trigger expectation codes
 TRIGGER_HIGH = 1
@@ -799,6 +807,20 @@ def ready_pattern(duty, period=16):
     return lambda step: (step * 5) % period < duty
 
 
+def hit_ratio(s, **fields):
+    """POINTS_TESTED and the hit counters in one burst, and the bench's ratio check."""
+    points = s.read(POINTS_TESTED, slot=SLOT_HIT_POINTS, **fields)
+    hits = [s.read(addr, slot=slot, **fields) for addr, slot in zip(HITS, SLOT_HITS)]
+    s.figure(FIGURE_HIT_RATIO)
+    return points, hits
+
+
+def hit_deltas(s, outcome, before, after):
+    """Change of each hit counter between two groups of reads."""
+    return [(s.value(outcome, later) - s.value(outcome, earlier)) & 0xFFFFFFFF
+            for earlier, later in zip(before, after)]
+
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -830,6 +852,7 @@ def run_workload():
     s.read(BIN_UPDATES, slot=SLOT_BIN_UPDATES)
     for figure in (FIGURE_POINTS, FIGURE_DROPPED, FIGURE_BIN_UPDATE, FIGURE_LATENCY):
         s.figure(figure)
+    _, load_hits = hit_ratio(s)
     read_all(s, (CROSSINGS, HIT_WORDS, TRIGGERS, REC_WRITTEN, REC_DROPPED, TIE_SUM, TIE_COUNT,
                  NCO_FREQ_NOW, STATUS, IRQ_STATUS) + RESULTS)
     for lane in range(4):
@@ -845,6 +868,7 @@ def run_workload():
     check_irq(s)
     loop_start = s.cursor
     s.check("about 50 triggers", lambda o: 40 <= sum(o.trigger[:loop_start]) <= 60)
+    s.check("upper band hits in the load", lambda o: s.value(o, load_hits[1]) > 0)
 
     # Loop latency, after the load so that the power window stays as it is
     loop_latency(s)
@@ -877,7 +901,7 @@ def loop_latency(s):
     s.constant(LOOP_WORDS, LOOP_HIGH)
     s.idle(40)
     phase = s.read(NCO_PHASE)
-    read_all(s, (NCO_FREQ_NOW, CROSSINGS, HIT_WORDS, TRIGGERS))
+    read_all(s, (NCO_FREQ_NOW, CROSSINGS, HIT_WORDS, TRIGGERS, POINTS_TESTED) + HITS)
     s.figure(FIGURE_LOOP, derive=lambda o: first_corrected(o, crossing) + OSCILLATOR_STAGE)
     s.check("one crossing, corrected by 1/16 UI",
             lambda o: o.model.counters.crossings == 1 and s.value(o, phase) == LOOP_PHASE)
@@ -929,7 +953,7 @@ def run_mask_alone():
     s.figure(FIGURE_LOAD_END)
     s.idle(40)
     read_all(s, (POINTS_TESTED, CROSSINGS, CROSS_DROPPED, HIT_WORDS, TRIGGERS, REC_WRITTEN,
-                 BIN_UPDATES, TIE_COUNT, NCO_FREQ_NOW, STATUS, CTRL))
+                 BIN_UPDATES, TIE_COUNT, NCO_FREQ_NOW, STATUS, CTRL) + HITS)
     s.check("no trigger on a passing mask", lambda o: sum(o.trigger) == 0)
     return s
 
@@ -954,7 +978,7 @@ def run_cdr_lock():
     s.idle(40)
     wait_record(s, spectrum=False)
     read_all(s, (TIE_SUM, TIE_COUNT, CROSSINGS, CROSS_DROPPED, POINTS_TESTED, HIT_WORDS,
-                 NCO_FREQ_NOW, WINDOWS, BIN_UPDATES, PJ_COUNT, FLOOR_LO, STATUS, IRQ_STATUS))
+                 NCO_FREQ_NOW, WINDOWS, BIN_UPDATES, PJ_COUNT, FLOOR_LO, STATUS, IRQ_STATUS) + HITS)
     for k in range(60, 68):
         s.read(histogram_address(0, k))
     for k in (0, 63, 64, 127):
@@ -1252,8 +1276,36 @@ def run_core_reset():
     s.read(STATUS)
     s.barrier()
     s.idle(20)
-    read_all(s, (STATUS, POINTS_TESTED, CROSSINGS, IRQ_STATUS, NCO_FREQ_NOW, vertex_address(1, 9)))
+    read_all(s, (STATUS, POINTS_TESTED, CROSSINGS, IRQ_STATUS, NCO_FREQ_NOW, vertex_address(1, 9))
+             + HITS)
+
+    # Hit counters in mid-traffic, then cleared by a reset from rst_n
+    s.write_bound(2, [(0, RESET_BAND)])
+    s.write_bound(3, [(0, -RESET_BAND)])
+    s.write(CTRL, MASK_EN | CDR_EN | SYNC_NCO)
+    s.arm()
+    s.add(word, sync=True)
+    s.constant(RESET_HIT_WORDS - 1, word)
+    s.idle(20)
+    counted = [s.read(addr) for addr in (POINTS_TESTED, HIT_WORDS) + HITS]
+    s.barrier()
+    s.constant(20, word)
+    for _ in range(12):
+        s.add(word, reset_n=False)
+    s.constant(40, word)
+    cleared = [s.read(addr) for addr in HITS + (POINTS_TESTED, HIT_WORDS)]
+    s.constant(100, word)
+    s.barrier()
+    s.check("every hit counter counts before the reset",
+            lambda o: all(s.value(o, read) for read in counted))
+    s.check("every hit counter reads 0 after the reset",
+            lambda o: not any(s.value(o, read) for read in cleared))
     return s
+
+
+# Bands close enough to the word's extremes that each condition hits
+RESET_HIT_WORDS = 120
+RESET_BAND      = 240
 
 
 def run_reset_trigger():
@@ -1304,7 +1356,7 @@ def run_reset_trigger():
     s.idle(20)
     wait_record(s)
     read_all(s, (STATUS, HIT_WORDS, TRIGGERS, REC_WRITTEN, POINTS_TESTED, WINDOWS, BIN_UPDATES,
-                 TIE_COUNT, IRQ_STATUS) + RESULTS)
+                 TIE_COUNT, IRQ_STATUS) + RESULTS + HITS)
     s.read(histogram_address(0, 64))
     return s
 
@@ -1329,11 +1381,14 @@ def run_mask_bounds():
     wave.restart()
     s.traffic(wave, 1, sync_first=True)
 
-    # Conditions and hold-off, changed in gaps of lost words
-    for control, holdoff in ((1, 0), (2, 5), (4, 37), (7, 1), (3, 0), (6, 300), (0, 0)):
+    # Conditions and hold-off, changed in gaps of lost words. The hit
+    # counters of each stretch are read in the gap after it.
+    phase_reads = []
+    for control, holdoff in PHASE_CONTROLS:
         s.write(MASK_CTRL, control, at=s.cursor + 4)
         s.write(HOLDOFF, holdoff)
-        for _ in range(180):
+        phase_reads.append([s.read(addr) for addr in (POINTS_TESTED,) + HITS][1:])
+        for _ in range(PHASE_GAP):
             wave.skip()
             s.add(valid=False)
         s.traffic(wave, 130)
@@ -1345,8 +1400,44 @@ def run_mask_bounds():
     s.idle(300)
     read_all(s, (POINTS_TESTED, HIT_WORDS, TRIGGERS, REC_WRITTEN, REC_DROPPED, MASK_CTRL, HOLDOFF,
                  IRQ_STATUS))
+    phase_reads.append(hit_ratio(s)[1])
     for bound in range(4):
         s.read(vertex_address(bound, 1))
+
+    # Bands inside the eye. The same words pass with every condition on, with
+    # the eye off and with the bands off; every point meets at least one
+    # condition, and points between a band and the eye's edge meet two.
+    s.write_bound(0, [(0, OVERLAP_TOP)])
+    s.write_bound(1, [(0, -OVERLAP_TOP)])
+    s.write_bound(2, [(0, OVERLAP_BAND)])
+    s.write_bound(3, [(0, -OVERLAP_BAND)])
+    s.configure([(CMD, CLEAR)])
+    s.arm()
+    overlap_reads = [[s.read(addr) for addr in (POINTS_TESTED,) + HITS]]
+    held_reads = []
+    for control in OVERLAP_CONTROLS:
+        s.write(MASK_CTRL, control)
+        s.barrier()
+        for index, samples in enumerate(OVERLAP_WORDS):
+            s.add(samples, sync=index == 0)
+        s.idle(40)
+        held_reads.append([s.read(addr) for addr in HITS])
+        overlap_reads.append([s.read(addr) for addr in (POINTS_TESTED,) + HITS])
+
+    # Bursts in sustained traffic that hits eye and upper at every point:
+    # whenever the burst executes, both copies equal POINTS_TESTED. The
+    # CLEAR after each burst lands on the traffic as well.
+    s.configure([(MASK_CTRL, EYE | UPPER | LOWER), (CMD, CLEAR)])
+    s.barrier()
+    s.add(OVERLAP_WORDS[0], sync=True)
+    for words in BURST_WORDS:
+        s.constant(words, OVERLAP_WORDS[0])
+        hit_ratio(s, mask=0)
+        s.figure(FIGURE_HIT_EQUAL, expect=EYE | UPPER)
+        s.write(CMD, CLEAR)
+    s.constant(BURST_WORDS[-1], OVERLAP_WORDS[0])
+    s.idle(40)
+    s.barrier()
 
     # Point 15 before a lost word. With no crossing since trg_sync the phases
     # are fixed, and point 15 of word 1 lies at 0.294 UI, inside the eye.
@@ -1359,13 +1450,13 @@ def run_mask_bounds():
     s.add(LOW_WORD, sync=True)
     s.add(RISING_WORD)
     s.idle(40)
-    read_all(s, (POINTS_TESTED, CROSSINGS, HIT_WORDS, TRIGGERS, REC_WRITTEN))
+    read_all(s, (POINTS_TESTED, CROSSINGS, HIT_WORDS, TRIGGERS, REC_WRITTEN) + HITS)
     s.barrier()
     s.add(LOW_WORD, sync=True)
     s.add(RISING_WORD)
     s.add(HIGH_WORD)
     s.idle(40)
-    read_all(s, (POINTS_TESTED, CROSSINGS, HIT_WORDS, TRIGGERS, REC_WRITTEN))
+    read_all(s, (POINTS_TESTED, CROSSINGS, HIT_WORDS, TRIGGERS, REC_WRITTEN) + HITS)
 
     # Hits decided by the range pre-test. Flat bounds put every amplitude
     # outside each bound's range, so no segment compare is used. Each
@@ -1387,11 +1478,58 @@ def run_mask_bounds():
             s.add(valid=False)
     s.idle(40)
     read_all(s, (POINTS_TESTED, HIT_WORDS, TRIGGERS, REC_WRITTEN, REC_DROPPED))
+    decided = [s.read(addr) for addr in HITS]
     s.check("at least 300 records", lambda o: len(o.records) >= 300)
+    s.check("hit counters move only for enabled conditions, and each one moves",
+            lambda o: phase_counts(s, o, phase_reads))
+    s.check("16 decided hits of each condition",
+            lambda o: [s.value(o, read) for read in decided] == [16] * 3)
+    s.check("overlapping bounds count a point in two counters, and not while disabled",
+            lambda o: overlap_counts(s, o, overlap_reads))
+    s.check("HITS reads between POINTS_TESTED reads return the earlier copies",
+            lambda o: all([s.value(o, read) for read in held] == [s.value(o, read) for read in copy[1:]]
+                          for held, copy in zip(held_reads, overlap_reads)))
     s.check("steep segments, vertices on and off the breakpoints", steep_coverage)
     s.check("point 15 at 61 in the eye, hit only before a valid word", point_15_records)
     s.check("a hit by each condition at every point, decided by the pre-test", decided_records)
     return s
+
+
+# Stretches of the condition phases, each after a gap of lost words long
+# enough for its writes and the reads of the stretch before it
+PHASE_CONTROLS = ((1, 0), (2, 5), (4, 37), (7, 1), (3, 0), (6, 300), (0, 0))
+PHASE_GAP      = 420
+
+
+def phase_counts(s, outcome, reads):
+    """Reads in the gap after each stretch: counters of disabled conditions hold."""
+    moved = [False] * 3
+    for (control, _), before, after in zip(PHASE_CONTROLS, reads, reads[1:]):
+        for condition, delta in enumerate(hit_deltas(s, outcome, before, after)):
+            if not control >> condition & 1 and delta:
+                return False
+            moved[condition] |= delta > 0
+    return all(moved)
+
+
+# Flat bounds with the bands inside the eye, and words at every level
+OVERLAP_TOP      = 100
+OVERLAP_BAND     = 50
+OVERLAP_CONTROLS = (EYE | UPPER | LOWER, UPPER | LOWER, EYE)
+OVERLAP_WORDS    = ([75] * 8, [75] * 8, [-75] * 8, [-75] * 8, [0] * 8, [200] * 8, [-300] * 8)
+BURST_WORDS      = (30, 420)
+
+
+def overlap_counts(s, outcome, reads):
+    """Every point hits in the first pass, so the counts exceed the points;
+    the later passes repeat it and leave their disabled counters alone."""
+    passes = [hit_deltas(s, outcome, before, after) for before, after in zip(reads, reads[1:])]
+    points, eye, upper, lower = passes[0]
+    if not (eye and upper and lower and eye + upper + lower > points):
+        return False
+    if any(other[0] != points for other in passes[1:]):
+        return False
+    return passes[1][1:] == [0, upper, lower] and passes[2][1:] == [eye, 0, 0]
 
 
 # An eye of +/-150 from 0.25 to 0.75 UI; outside it the bounds cross
@@ -1535,9 +1673,9 @@ def run_record_burst():
     s.barrier()
     s.constant(40, word)
     s.idle(40)
-    read_all(s, (REC_WRITTEN, HIT_WORDS, POINTS_TESTED, CROSSINGS))
+    read_all(s, (REC_WRITTEN, HIT_WORDS, POINTS_TESTED, CROSSINGS) + HITS)
     s.write(CMD, CLEAR)
-    read_all(s, (REC_WRITTEN, REC_DROPPED, HIT_WORDS, TRIGGERS, POINTS_TESTED, CROSSINGS))
+    read_all(s, (REC_WRITTEN, REC_DROPPED, HIT_WORDS, TRIGGERS, POINTS_TESTED, CROSSINGS) + HITS)
 
     # Ready rises with the output register full and ten records behind it,
     # as 100 more arrive one a cycle: writes keep the port, none is lost.
@@ -1608,7 +1746,9 @@ def run_registers():
     s.write(POINTS_TESTED, 0xFFFFFFFF)
     s.write(ID, 0)
     s.write(FRAME_SEQ, 0xFFFF)
-    read_all(s, (POINTS_TESTED, ID, FRAME_SEQ))
+    for addr in HITS:
+        s.write(addr, 0xFFFFFFFF)
+    read_all(s, (POINTS_TESTED, ID, FRAME_SEQ) + HITS)
     s.write(vertex_address(3, 15), 0xFFFFFFFF)
     s.write(vertex_address(0, 0), 0x5A5A5A5A)
     read_all(s, (vertex_address(3, 15), vertex_address(0, 0)))
@@ -1657,7 +1797,7 @@ def run_registers():
     s.read(STATUS)
 
     # Registers that read 0
-    for addr in (0x038, 0x03C, 0x09C, 0x200, 0x3FC):
+    for addr in (0x038, 0x03C, 0x0A8, 0x200, 0x3FC):
         s.write(addr, 0xFFFFFFFF)
         s.read(addr)
 
@@ -1697,6 +1837,26 @@ def run_registers():
     s.idle(30)
     exact_phase = s.read(NCO_PHASE)
     read_all(s, (NCO_FREQ_NOW, CROSSINGS, CROSS_DROPPED))
+
+    # Hit counters: START keeps them and CLEAR clears them. The flat bounds at
+    # 0 make every point above 0 an upper hit and every point below a lower hit.
+    wait_record(s, spectrum=False)
+    s.configure([(MASK_CTRL, UPPER | LOWER), (CTRL, MASK_EN | CDR_EN | SYNC_NCO)])
+    s.barrier()
+    s.add(EXACT_WORDS[0], sync=True)
+    for i in range(1, 24):
+        s.add(EXACT_WORDS[i % 4])
+    s.idle(30)
+    counted = [s.read(addr) for addr in (POINTS_TESTED,) + HITS]
+    s.write(CMD, START)
+    kept = [s.read(addr) for addr in HITS + (POINTS_TESTED,) + HITS]
+    s.write(CMD, CLEAR)
+    cleared = [s.read(addr) for addr in HITS + (POINTS_TESTED,) + HITS]
+    s.check("upper and lower hits kept by START and cleared by CLEAR",
+            lambda o: all(s.value(o, counted[index]) for index in (0, 2, 3))
+            and [s.value(o, read) for read in kept] == [s.value(o, read) for read in counted[1:]
+                                                         + counted]
+            and not any(s.value(o, read) for read in cleared))
     s.check("NCO_PHASE moved and held", lambda o: s.value(o, phase) != 0)
     s.check("point 15 on the threshold before a higher point 0", exact_midpoints)
     s.check("NCO_PHASE moved by the exact-threshold words", lambda o: s.value(o, exact_phase) != 0)

@@ -1,1 +1,0 @@
-u_regs.hs_rdata*
