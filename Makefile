@@ -85,7 +85,7 @@ check:
 # layout's figures are written to the run table with SIGNOFF_ARGS=--record.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
-OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc trial_top_timing \
+OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc compare_lef trial_top_timing \
                 clock_gating scan_sim reset_sim power
 
 signoff:
