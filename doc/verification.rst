@@ -380,10 +380,13 @@ it, whenever the burst executes. The table lists what each run adds.
                                           of each condition in the section of decided hits; bounds that overlap, so that a point
                                           counts as eye and as upper or lower hit, with all conditions on, the eye off and the
                                           bands off; reads without a new POINTS_TESTED read, which return the old copy; two
-                                          bursts during hit traffic, each followed by CLEAR
+                                          bursts during hit traffic, each followed by CLEAR; bands crossed inside the eye, so
+                                          that every point meets all three conditions, with three bursts in that traffic
+                                          (section 5.1)
    ``record_burst``                       the counters before and after a CLEAR
    ``registers``                          reset values, ignored writes, START that keeps and CLEAR that clears counters and
-                                          copies, and the undefined word now probed at 0x0A8
+                                          copies, the undefined word now probed at 0x0A8, and reads at the offset of
+                                          POINTS_TESTED in other regions and register pages, which take no copy (section 5.1)
    ====================================== ======================================================================================
 
 The new checks were seen to fail. On the release 1.0 RTL the 1.1 cases
@@ -397,12 +400,8 @@ the edge at which a word counts, disabled conditions, START, CLEAR,
 copies, wrap and the core reset), which fails on a model with the
 counters broken on purpose.
 
-Two rules are not tested by a bench run. The edge at which a word is
-counted (edge 11 of the word, interface section 3) is checked in the
-model's self-test only, because the bench cannot place a transfer at a
-chosen edge inside the handshake's window of five cycles. A
-POINTS_TESTED read that ends with ``apb_pslverr`` takes no copy in the
-RTL and in the model, and no run makes such a read.
+The edge at which a word is counted and the reads that end with
+``apb_pslverr`` are covered as section 5.1 describes.
 
 On the patched RTL the sign-off mutant run catches 28 of 30 mutants
 (93.3%) over all modules and 19 of 20 (95.0%) in control logic, and
@@ -411,3 +410,73 @@ holds one mutant in the hit counters, an input of the eye count stuck
 at 0, which ``mask_bounds`` catches. The three survivors are the crossing
 path gate enable, the mask array gate's busy term and the Goertzel state
 bank of the table in section 4, for the reasons given there.
+
+5.1 Counting edge and refused reads
+-----------------------------------
+
+A tested word is counted by POINTS_TESTED and by the three hit counters
+in a read that executes at its edge 11 or later (interface section 3).
+The bench cannot place a transfer at a chosen edge inside the
+handshake's window, so it checks the rule as it shows at the ports. The
+copies are taken at the edge of the POINTS_TESTED read, so in traffic in
+which every used point meets every enabled condition, each copy equals
+POINTS_TESTED whichever edge the read or a CLEAR executes at. A counter
+or copy that takes a word one edge late or early differs from it by the
+16 or 15 points of one word.
+
+After its two bursts, ``mask_bounds`` writes the upper band at -50 and
+the lower band at 50 inside the eye of +/-100, so that a point at 0
+meets all three conditions, and drives words at 0 with a lost word every
+47 steps. Three bursts of POINTS_TESTED and the hit counters run in that
+traffic, and the testbench fails the run unless every copy equals
+POINTS_TESTED. The first burst follows a CLEAR with no word in flight.
+The others follow a CLEAR that lands on the traffic, which checks the
+CLEAR rule of interface section 5 for all four counters. A counter that
+is one edge late matches POINTS_TESTED again after a CLEAR on the
+traffic, since it loses one word and gains another, so only the first
+burst catches it. The edge of POINTS_TESTED itself is checked in the
+model's self-test only.
+
+A read of POINTS_TESTED ends with ``apb_pslverr`` only around a core
+reset (interface sections 4 and 6). That reset clears the counters and
+the copies, and the first word captured after it is counted from its
+edge 11, so a copy that such a read took would be 0, the value that the
+copies already hold. No run makes such a read, because no port could
+show its copy. The one exception is a read that the APB side refuses
+after the core has resumed, and its window depends on the delay of the
+APB side's reset synchronizer, which the interface description does not
+give. The rule that a refused read is without effect is checked instead
+in ``registers`` on reads outside the regions at POINTS_TESTED's offset
+in address bits 7:0 (0x0540, 0x0840, 0x2240, 0x4040 and 0xC040). The
+same offset in the register pages without registers (0x0140, 0x0240 and
+0x0340) is read as well, and those reads end OKAY but are no
+POINTS_TESTED reads. Between a POINTS_TESTED read and these reads 24 more
+words are counted, and HITS_UPPER and HITS_LOWER must still return the
+earlier copies, which are not 0, until the next POINTS_TESTED read.
+
+Each of these checks was run on a copy of the RTL with one fault, with
+the cases of commit ``5e8c500`` and with the new cases. The table lists
+the probes. The faults that act on all three counters were already
+caught by the earlier bursts of ``mask_bounds``, with the eye and upper
+conditions.
+
+.. table:: Probes of the counting edge and refused reads
+
+   ===================================================== =========== ==================================================
+   Fault                                                 Old cases   New cases
+   ===================================================== =========== ==================================================
+   the three counters add a word at edge 11              fail        fail: HITS_LOWER is 608 in the first crossed burst
+                                                                     with POINTS_TESTED 624, eye and upper too
+   the lower counter alone adds a word at edge 11        pass        fail: HITS_LOWER is 608 with POINTS_TESTED 624
+   the three copies taken one edge after the read        fail        fail: every copy is 640 with POINTS_TESTED 624
+   the lower copy alone taken one edge after the read    pass        fail: HITS_LOWER is 16 above POINTS_TESTED in all
+                                                                     three crossed bursts
+   CLEAR keeps the count added at its own edge, in the   fail        fail: every copy is 3340 with POINTS_TESTED 3324
+   three counters                                                    after the first CLEAR on the traffic
+   CLEAR keeps the count added at its own edge, in the   pass        fail: HITS_LOWER is 16 above POINTS_TESTED after
+   lower counter alone                                               both CLEARs on the traffic
+   copy also on a refused read at POINTS_TESTED's        pass        fail: HITS_UPPER reads 0x232 and HITS_LOWER 0xC0,
+   offset                                                            where the copies 0x119 and 0x060 are due
+   copy on any read at the offset, in every region       pass        fail: the same two reads
+   copy on a read at the offset in any register page     pass        fail: the same two reads
+   ===================================================== =========== ==================================================

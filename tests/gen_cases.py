@@ -1439,6 +1439,29 @@ def run_mask_bounds():
     s.idle(40)
     s.barrier()
 
+    # Bands crossed inside the eye, so that every used point meets all three
+    # conditions. A word enters the four counters at one edge, so each copy
+    # equals POINTS_TESTED wherever the burst and the CLEARs land. The first
+    # burst follows a CLEAR with no word in flight, where a counter that
+    # takes its words an edge late or early falls behind or runs ahead, and
+    # the others follow a CLEAR on the traffic. Records are off, because
+    # every word hits.
+    s.write_bound(2, [(0, -CROSSED_BAND)])
+    s.write_bound(3, [(0, CROSSED_BAND)])
+    s.configure([(CTRL, MASK_EN | CDR_EN | SYNC_NCO), (CMD, CLEAR)])
+    s.arm()
+    s.add(CROSSED_WORD, sync=True)
+    crossed_bursts = []
+    for words in CROSSED_STRETCHES:
+        crossed_traffic(s, words)
+        crossed_bursts.append(hit_ratio(s, mask=0))
+        s.figure(FIGURE_HIT_EQUAL, expect=EYE | UPPER | LOWER)
+        s.write(CMD, CLEAR)
+    crossed_traffic(s, CROSSED_STRETCHES[-1])
+    s.idle(40)
+    s.write(CTRL, MASK_EN | CDR_EN | REC_EN | SYNC_NCO)
+    s.barrier()
+
     # Point 15 before a lost word. With no crossing since trg_sync the phases
     # are fixed, and point 15 of word 1 lies at 0.294 UI, inside the eye.
     # Before a lost word it reads 61 on a rising edge and must not hit, nor
@@ -1486,6 +1509,10 @@ def run_mask_bounds():
             lambda o: [s.value(o, read) for read in decided] == [16] * 3)
     s.check("overlapping bounds count a point in two counters, and not while disabled",
             lambda o: overlap_counts(s, o, overlap_reads))
+    s.check("crossed bands: every tested point hits all three conditions",
+            lambda o: all(s.value(o, points)
+                          and [s.value(o, read) for read in hits] == [s.value(o, points)] * 3
+                          for points, hits in crossed_bursts))
     s.check("HITS reads between POINTS_TESTED reads return the earlier copies",
             lambda o: all([s.value(o, read) for read in held] == [s.value(o, read) for read in copy[1:]]
                           for held, copy in zip(held_reads, overlap_reads)))
@@ -1530,6 +1557,23 @@ def overlap_counts(s, outcome, reads):
     if any(other[0] != points for other in passes[1:]):
         return False
     return passes[1][1:] == [0, upper, lower] and passes[2][1:] == [eye, 0, 0]
+
+
+# The upper band below the lower one, both inside the eye of the overlap
+# section, so that a point at 0 is in the eye, above the upper band and
+# below the lower one. A lost word every 47 steps adds words of 15 points.
+CROSSED_BAND      = 50
+CROSSED_WORD      = [0] * 8
+CROSSED_STRETCHES = (30, 420, 420)
+CROSSED_LOST      = 47
+
+
+def crossed_traffic(s, words):
+    for _ in range(words):
+        if s.cursor % CROSSED_LOST == 0:
+            s.add(valid=False)
+        else:
+            s.add(CROSSED_WORD)
 
 
 # An eye of +/-150 from 0.25 to 0.75 UI; outside it the bounds cross
@@ -1852,11 +1896,30 @@ def run_registers():
     kept = [s.read(addr) for addr in HITS + (POINTS_TESTED,) + HITS]
     s.write(CMD, CLEAR)
     cleared = [s.read(addr) for addr in HITS + (POINTS_TESTED,) + HITS]
+
+    # Reads at POINTS_TESTED's offset that end with pslverr, outside the
+    # regions, take no copy, and nor do reads of it in the register pages
+    # without registers, whose value is not compared. The copies stay those
+    # of the last POINTS_TESTED read while the counters have moved on.
+    s.barrier()
+    exact_stretch(s)
+    copied = [s.read(addr) for addr in (POINTS_TESTED,) + HITS]
+    s.barrier()
+    exact_stretch(s)
+    for addr in REFUSED_ALIASES:
+        s.read_error(addr)
+    read_all(s, PAGE_ALIASES, mask=0)
+    held = [s.read(addr) for addr in HITS]
+    recopied = [s.read(addr) for addr in (POINTS_TESTED,) + HITS]
     s.check("upper and lower hits kept by START and cleared by CLEAR",
             lambda o: all(s.value(o, counted[index]) for index in (0, 2, 3))
             and [s.value(o, read) for read in kept] == [s.value(o, read) for read in counted[1:]
                                                          + counted]
             and not any(s.value(o, read) for read in cleared))
+    s.check("copies held across refused and aliased reads, then taken again",
+            lambda o: [s.value(o, read) for read in held] == [s.value(o, read) for read in copied[1:]]
+            and [s.value(o, read) for read in recopied] == [2 * s.value(o, read) for read in copied]
+            and s.value(o, copied[2]) and s.value(o, copied[3]))
     s.check("NCO_PHASE moved and held", lambda o: s.value(o, phase) != 0)
     s.check("point 15 on the threshold before a higher point 0", exact_midpoints)
     s.check("NCO_PHASE moved by the exact-threshold words", lambda o: s.value(o, exact_phase) != 0)
@@ -1870,6 +1933,20 @@ EXACT_WORDS = ([-200, -200, -200, -200, -200, -200, 0, 40],
                [90, 150, 300, 300, 300, 300, 300, 300],
                [-200, -200, 120, 120, 120, 120, 120, 70],
                [70, 120, 300, 300, 300, 300, 300, 300])
+
+
+# Addresses with POINTS_TESTED's offset in bits 7:0, outside the regions
+# and in the register region
+REFUSED_ALIASES = (0x0540, 0x0840, 0x2240, 0x4040, 0xC040)
+PAGE_ALIASES    = (0x0140, 0x0240, 0x0340)
+
+
+def exact_stretch(s):
+    """24 exact-threshold words from trg_sync, then idle words to let them count."""
+    s.add(EXACT_WORDS[0], sync=True)
+    for i in range(1, 24):
+        s.add(EXACT_WORDS[i % 4])
+    s.idle(30)
 
 
 def exact_midpoints(outcome):
