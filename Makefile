@@ -73,7 +73,7 @@ layout_picture: $(LAYOUT_IMAGE)
 
 # CI: the flow through global placement and scan stitching, its checks, and
 # the proof of its netlist against the RTL
-ci: checks check_floorplan test_check_floorplan test_compare_lef equivalence
+ci: checks check_floorplan test_check_floorplan test_compare_lef test_hold_buffers equivalence
 
 # Every check of the project in CI order, with a summary line
 check:
@@ -86,7 +86,7 @@ check:
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc compare_lef trial_top_timing \
-                clock_gating scan_sim reset_sim power
+                clock_gating hold_buffers scan_sim reset_sim power
 
 signoff:
 	$(MAKE) all handoff
@@ -365,7 +365,7 @@ early: $(SCAN_STITCH)
 
 include tools/power.mk
 
-.PHONY: power clock_gating scan_sim reset_sim test_power test_clock_gating test_scan_sim test_reset_sim
+.PHONY: power clock_gating hold_buffers scan_sim reset_sim test_power test_clock_gating test_hold_buffers test_scan_sim test_reset_sim
 
 # The final netlist and database once they exist, else the placed ones; they
 # are read here and never built
@@ -443,6 +443,28 @@ test_clock_gating:
 	@if python3 scripts/clock_gating.py --netlist tests/cases/clock_gating_bad/netlist.v $(addprefix --lef ,$(CELL_LEFS)); then \
 	  echo "the clock gating check passed a netlist with too few gated flops"; exit 1; fi
 	@echo "PASS test_clock_gating: the check fails on too few gated flops"
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+# Most hold-buffer cells allowed in the final layout
+HOLD_BUFFER_LIMIT := 1500
+
+hold_buffers: $(VERIFY_NETLIST) scripts/hold_buffers.py
+	python3 scripts/hold_buffers.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --limit $(HOLD_BUFFER_LIMIT)
+
+# Five hold buffers against a limit of four must end in the check's own FAIL line
+test_hold_buffers:
+	@mkdir -p $(LOGS)
+	@python3 scripts/hold_buffers.py --netlist tests/cases/hold_buffers_bad/netlist.v $(addprefix --lef ,$(CELL_LEFS)) \
+	  --limit 4 > $(LOGS)/test_hold_buffers.log; \
+	status=$$?; cat $(LOGS)/test_hold_buffers.log; \
+	if [ $$status -eq 0 ]; then echo "the hold buffer check passed five hold buffers"; exit 1; fi; \
+	if ! grep -q '^FAIL hold_buffers: 5 hold-buffer cells' $(LOGS)/test_hold_buffers.log; then \
+	  echo "the hold buffer check stopped before its count"; exit 1; fi
+	@echo "PASS test_hold_buffers: the check fails above its limit"
 
 # ------------------------------------------------------------------------------
 # Scan shift
