@@ -122,14 +122,15 @@ INPUTS_scan_swap    := $(PINS) $(SDC_FUNC) $(SETTINGS) flow/scan_swap.tcl
 INPUTS_power_grid   := $(SCAN_SWAP) $(SDC_FUNC) $(SETTINGS) flow/power_grid.tcl
 INPUTS_global_place := $(POWER_GRID) $(SDC_FUNC) $(SETTINGS) flow/global_place.tcl
 INPUTS_scan_stitch  := $(GLOBAL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/scan_stitch.tcl
-INPUTS_detail_place := $(SCAN_STITCH) $(SDC_FUNC) $(SETTINGS) flow/detail_place.tcl
+INPUTS_detail_place := $(SCAN_STITCH) $(SDC_FUNC) $(SETTINGS) flow/detail_place.tcl flow/spare_cells.tcl
 INPUTS_reports      := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/reports.tcl
 INPUTS_checks       := $(SCAN_STITCH) $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) flow/checks.tcl
 INPUTS_picture      := $(DETAIL_PLACE) flow/picture.tcl
-INPUTS_cts          := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/clock_tree.tcl flow/stage_reports.tcl
+INPUTS_cts          := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/clock_tree.tcl flow/clock_nets.tcl flow/stage_reports.tcl
 INPUTS_grt          := $(CLOCK_TREE) $(SDC_FUNC) $(SETTINGS) flow/global_route.tcl flow/stage_reports.tcl
 INPUTS_drt          := $(GLOBAL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/detail_route.tcl flow/pin_strips.tcl flow/stage_reports.tcl
-INPUTS_eco          := $(DETAIL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/eco.tcl flow/pin_strips.tcl flow/stage_reports.tcl
+INPUTS_eco          := $(DETAIL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/eco.tcl flow/misses.tcl flow/pin_strips.tcl \
+                       flow/stage_reports.tcl
 INPUTS_final        := $(ECO) $(SDC_FUNC) $(SETTINGS) flow/final.tcl
 INPUTS_gds          := $(FINAL) scripts/merge_gds.py
 INPUTS_image        := $(FINAL) flow/layout_picture.tcl
@@ -615,7 +616,8 @@ INPUTS_eco_source  := $(ECO_PATCH) $(RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/m
 INPUTS_eco_synth   := $(ECO_SOURCE)/patched $(SDC_FUNC) tools/synth.tcl
 INPUTS_eco_changes := $(SYNTH) $(ECO_SYNTH) $(FINAL) $(ECO_REGISTERS) scripts/eco_patch.py scripts/netlist.py
 INPUTS_eco_route   := $(FINAL) $(ECO_CHANGES) $(REPORTS)/scan_chains.txt $(SDC_FUNC) $(SETTINGS) \
-                      flow/functional_eco.tcl flow/eco_reports.tcl flow/pin_strips.tcl flow/stage_reports.tcl
+                      flow/functional_eco.tcl flow/clock_nets.tcl flow/misses.tcl flow/pin_strips.tcl \
+                      flow/eco_reports.tcl flow/stage_reports.tcl
 
 change_sources: $(ECO_SOURCE)/patched
 

@@ -17,12 +17,7 @@ set prefix $::env(FLOW_REPORTS)/[file rootname [file tail $::env(FLOW_OUT)]]
 # The thread count of the session is fixed, so that routes repeat
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source [file join [file dirname [info script]] pin_strips.tcl]
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $prefix.drc.rpt
-foreach strip $pin_strips {
-  odb::dbObstruction_destroy $strip
-}
+route_with_pin_strips $prefix.drc.rpt
 
 check_antennas -report_file $prefix.antenna.txt
 

@@ -15,24 +15,7 @@ set rules $platform/rcx_patterns.rules
 # Misses on extracted wires
 # ------------------------------------------------------------------------------
 
-proc misses {} {
-  with_output_to_variable setup { report_worst_slack -max -digits 3 }
-  with_output_to_variable hold  { report_worst_slack -min -digits 3 }
-  with_output_to_variable limits {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-  }
-  set found {}
-  if {[lindex $setup end] < 0} {
-    lappend found "setup [lindex $setup end]"
-  }
-  if {[lindex $hold end] < 0} {
-    lappend found "hold [lindex $hold end]"
-  }
-  if {[regexp {VIOLATED} $limits]} {
-    lappend found "slew, capacitance or fanout"
-  }
-  return $found
-}
+source [file join [file dirname [info script]] misses.tcl]
 
 # Extraction drops the router's patches, so the routed design is saved as
 # it stands first, and again only after a repair round has routed it anew.
@@ -105,12 +88,7 @@ if {[llength $found]} {
 
   global_route -end_incremental
   source [file join [file dirname [info script]] pin_strips.tcl]
-  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $::env(FLOW_REPORTS)/[file rootname [file tail $::env(FLOW_OUT)]].drc.rpt
-  foreach strip $pin_strips {
-    odb::dbObstruction_destroy $strip
-  }
+  route_with_pin_strips $::env(FLOW_REPORTS)/[file rootname [file tail $::env(FLOW_OUT)]].drc.rpt
   global_connect
 
   write_db $::env(FLOW_OUT)

@@ -20,10 +20,14 @@ set prefix $::env(FLOW_REPORTS)/[file rootname [file tail $::env(FLOW_OUT)]]
 remove_fillers
 
 set release [dict create]
+set spares  {}
 foreach inst [$block getInsts] {
-  dict set release [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set release [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
 }
-puts "release cells without fill: [dict size $release]"
+puts "release cells without fill: [dict size $release], of them spare cells: [llength $spares]"
 set release_nets [dict create]
 foreach net [$block getNets] {
   dict set release_nets [$net getName] 1
@@ -265,14 +269,7 @@ foreach inst $new_cells {
 # Clock pins
 # ------------------------------------------------------------------------------
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 proc clocks_registers {net} {
   foreach iterm [$net getITerms] {
@@ -287,30 +284,11 @@ proc clocks_registers {net} {
 # a buffer whose own input clocks none
 proc clock_leaves {net} {
   set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      if {$net in {"" NULL}} {
-        continue
-      }
-      set sinks 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match BUF* $master]} {
-          lappend next [[[$iterm getInst] findITerm Y] getNet]
-        } elseif {[string match SDF* $master]} {
-          set sinks 1
-        }
-      }
-      if {$sinks && [driver_of $net] ne "NULL" && ![clocks_registers [[[driver_of $net] findITerm A] getNet]]} {
-        lappend leaves $net
-      }
+  foreach leaf [leaf_nets $net] {
+    set driver [driver_of $leaf]
+    if {$driver ne "NULL" && ![clocks_registers [[$driver findITerm A] getNet]]} {
+      lappend leaves $leaf
     }
-    set nets $next
   }
   return $leaves
 }
@@ -425,9 +403,11 @@ proc chain_of {flop} {
   error "[$flop getName] leads to no scan output"
 }
 
+# Spare flops are in no chain
 set release_flops {}
 foreach inst [$block getInsts] {
-  if {[dict exists $release [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+  if {[dict exists $release [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] &&
+      ![string match spare_* [$inst getName]]} {
     lappend release_flops $inst
   }
 }
@@ -525,85 +505,6 @@ foreach line [lrange $lines 1 end] {
 close $report
 
 # ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# Groups on a grid over the core, outside the notch and the macros, each
-# with its inputs on a tie cell of its own. The spare flop's clock pin is on
-# the nearest leaf of the core clock, so that it is timed and ready for use.
-set spare_group {
-  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
-  NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
-  AO22x1_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-}
-set spare_columns 6
-set spare_rows    4
-set spare_margin  [expr {round(4.0 * $dbu)}]
-
-set core      [$block getCoreArea]
-set die       [$block getDieArea]
-set notch_x   [expr {[$die xMax] - round($notch_width_share * ([$die xMax] - [$die xMin]))}]
-set notch_y   [expr {[$die yMax] - round($notch_height_share * ([$die yMax] - [$die yMin]))}]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-proc free_point {x y} {
-  global notch_x notch_y macros spare_margin
-  if {$x > $notch_x - $spare_margin && $y > $notch_y - $spare_margin} {
-    return 0
-  }
-  foreach box $macros {
-    if {$x > [$box xMin] - $spare_margin && $x < [$box xMax] + $spare_margin &&
-        $y > [$box yMin] - $spare_margin && $y < [$box yMax] + $spare_margin} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set spares {}
-set groups 0
-set tie_master [master TIELOx1_ASAP7_75t_L]
-for {set row 0} {$row < $spare_rows} {incr row} {
-  for {set column 0} {$column < $spare_columns} {incr column} {
-    set x [expr {[$core xMin] + round(([$core dx]) * ($column + 0.5) / $spare_columns)}]
-    set y [expr {[$core yMin] + round(([$core dy]) * ($row + 0.5) / $spare_rows)}]
-    if {![free_point $x $y]} {
-      continue
-    }
-    set tie [odb::dbInst_create $block $tie_master "spare_${groups}_tie"]
-    set low [odb::dbNet_create $block "spare_${groups}_low"]
-    [$tie findITerm L] connect $low
-    lappend spares $tie
-    set index 0
-    foreach cell $spare_group {
-      set inst [odb::dbInst_create $block [master $cell] "spare_${groups}_$index"]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect [nearest_leaf [eco_net {port clk}] $inst]
-        } else {
-          $iterm connect $low
-        }
-      }
-      lappend spares $inst
-      incr index
-    }
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    incr groups
-  }
-}
-puts "spare groups: $groups, spare cells: [llength $spares]"
-
-# ------------------------------------------------------------------------------
 # Legal places
 # ------------------------------------------------------------------------------
 
@@ -626,31 +527,25 @@ proc lock_release {lock} {
 # is already dense, so each keeps a site free on both sides to leave the
 # router room
 global_connect
-set_placement_padding -instances [lmap inst [concat $new_cells $spares] { $inst getName }] -left 1 -right 1
+set_placement_padding -instances [lmap inst $new_cells { $inst getName }] -left 1 -right 1
 lock_release 1
 detailed_placement
 lock_release 0
 check_placement
-
-# Spares keep their function for later metal changes; their flops stay free
-# for the tree builder
-foreach inst $spares {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Repair and routing
 # ------------------------------------------------------------------------------
 
 # Release cells are not resized or removed by the repair; it may add
-# buffers on any net.
+# buffers on any net. Released, each cell gets its own flag back, so that
+# the spare cells stay dont_touch.
 proc hold_release {flag {nets 0}} {
   global block release release_nets
   foreach inst [$block getInsts] {
-    if {[dict exists $release [$inst getName]]} {
-      $inst setDoNotTouch $flag
+    set name [$inst getName]
+    if {[dict exists $release $name]} {
+      $inst setDoNotTouch [expr {$flag || [lindex [dict get $release $name] 3]}]
     }
   }
   if {$nets} {
@@ -696,24 +591,7 @@ proc changed_nets {} {
   return [dict values $nets]
 }
 
-proc misses {} {
-  with_output_to_variable setup { report_worst_slack -max -digits 3 }
-  with_output_to_variable hold  { report_worst_slack -min -digits 3 }
-  with_output_to_variable limits {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-  }
-  set found {}
-  if {[lindex $setup end] < 0} {
-    lappend found "setup [lindex $setup end]"
-  }
-  if {[lindex $hold end] < 0} {
-    lappend found "hold [lindex $hold end]"
-  }
-  if {[regexp {VIOLATED} $limits]} {
-    lappend found "slew, capacitance or fanout"
-  }
-  return $found
-}
+source [file join [file dirname [info script]] misses.tcl]
 
 proc repair_round {} {
   global hold_cells setup_margin
@@ -736,18 +614,13 @@ proc repair_round {} {
 # release paths read as they did at the release's sign-off, so that the
 # repair acts on the new paths alone. Extraction drops the router's patches,
 # so each repair round is routed anew.
+source [file join [file dirname [info script]] pin_strips.tcl]
 proc route_change {} {
-  global block tech dbu signal_layers prefix pin_strips macro_pin_strip_layer macro_pin_strip_width
+  global prefix
   global_route -end_incremental
   repair_antennas -iterations 5 -ratio_margin 30
   global_connect
-  source [file join [file dirname [info script]] pin_strips.tcl]
-  detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -output_drc $prefix.drc.rpt
-  foreach strip $pin_strips {
-    odb::dbObstruction_destroy $strip
-  }
+  route_with_pin_strips $prefix.drc.rpt
   set report [open $prefix.drc.rpt]
   set markers [regexp -all -line {^violation type} [read $report]]
   close $report
@@ -822,26 +695,32 @@ foreach inst [$block getInsts] {
 }
 set report [open $prefix.change.txt w]
 puts $report [format "%-26s %6d" "cells added" [dict get $counts added]]
-puts $report [format "%-26s %6d" "  of them spare cells" [dict get $counts spares]]
 puts $report [format "%-26s %6d" "  of them hold buffers" [dict get $counts hold_buffers]]
 puts $report [format "%-26s %6d" "cells removed" [llength $removed]]
 puts $report [format "%-26s %6d" "cells moved" [dict get $counts moved]]
 puts $report [format "%-26s %6d" "cells resized" [dict get $counts resized]]
 puts $report [format "%-26s %6d" "nets routed again" [llength [changed_nets]]]
+puts $report [format "%-26s %6d" "spare cells kept" [dict get $counts spares]]
 foreach {chain count} $added {
   puts $report [format "%-26s %6d" "flops added to chain $chain" $count]
 }
 close $report
 puts [read [open $prefix.change.txt]]
 
-# The frozen check's exceptions of the change: the new unit's registers and
-# gates, the spare cells, and the release cells that were swept
+# The frozen check's exceptions of the change: its new registers and gates
+# by name, its new logic, and the release cells that were swept
+set except {}
+foreach entry $eco_cells {
+  if {![string match eco_cell_* [lindex $entry 0]]} {
+    lappend except [lindex $entry 0]
+  }
+}
 set frozen [open $::env(FLOW_REPORTS)/frozen_except.toml w]
 puts $frozen "# Generated by flow/functional_eco.tcl: the release cells that the change removes, the new"
-puts $frozen "# registers and gates, and the spare cells; do not edit"
+puts $frozen "# registers, gates and logic; do not edit"
 puts $frozen "\[frozen\]"
 puts $frozen "except = \["
-foreach name [concat {u_hits.* eco_cell_* spare_*} [lsort $removed]] {
+foreach name [concat eco_cell_* [lsort $except] [lsort $removed]] {
   puts $frozen "  \"[string map {\\ \\\\} $name]\","
 }
 puts $frozen "\]"
