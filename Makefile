@@ -449,12 +449,15 @@ test_clock_gating:
 # Hold buffers
 # ------------------------------------------------------------------------------
 
-# Most hold-buffer cells allowed in the final layout
+# Most hold-buffer cells allowed in the final layout, and the placed cells
+# other than hold buffers, which must stay below release 1.1's 65,399 less
+# its 4,462 hold buffers (run R017)
 HOLD_BUFFER_LIMIT := 1500
+OTHER_CELL_LIMIT  := 60936
 
 hold_buffers: $(VERIFY_NETLIST) scripts/hold_buffers.py
 	python3 scripts/hold_buffers.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
-	  --limit $(HOLD_BUFFER_LIMIT)
+	  --limit $(HOLD_BUFFER_LIMIT) --other-cells $(OTHER_CELL_LIMIT)
 
 # Five hold buffers against a limit of four must end in the check's own FAIL line
 test_hold_buffers:

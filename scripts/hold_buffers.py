@@ -15,7 +15,7 @@ HOLD_BUFFERS = re.compile(r"^HB[1-4]xp67_ASAP7_75t_\w+$")
 SCAN_FLOPS   = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 CLOCK_CELLS  = re.compile(r"^(BUF|CKBUF|CKINV|INV)\w*_ASAP7_75t_\w+$")
 
-CLASSES   = ["scan input", "macro pin", "data"]
+CLASSES   = ["scan input", "macro pin", "data", "other"]
 RELATIONS = ["same leaf net", "same gate, other leaf", "other gate domain",
              "from logic", "from input port", "to logic or port"]
 
@@ -56,12 +56,14 @@ def follow(netlist, head):
 
 def load_class(load, pin, blocks):
     if load is None:
-        return "data"
+        return "other"
     if pin == "SI" and SCAN_FLOPS.match(load.master):
         return "scan input"
     if load.master in blocks:
         return "macro pin"
-    return "data"
+    if FLOPS.match(load.master) and pin not in ("SE", "CLK"):
+        return "data"
+    return "other"
 
 
 # Ungated flops are grouped by the port or cell at the root of their clock,
@@ -119,6 +121,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limit", type=int, required=True)
     parser.add_argument("--detail", action="store_true")
+    parser.add_argument("--other-cells", type=int,
+                        help="bound on the standard cells other than hold buffers")
     arguments = parser.parse_args()
 
     try:
@@ -191,10 +195,20 @@ def main():
                 if relation_chains[row]:
                     print(f"    {row:<22} {relation_cells[row]:6d} {relation_chains[row]:6d}")
 
+    # Standard cells other than hold buffers; the netlist holds no tap or
+    # filler cells, so its cells less the macros are the placed cells
     total = len(buffers)
-    verdict = "PASS" if total <= arguments.limit else "FAIL"
+    failed = total > arguments.limit
+    if arguments.other_cells is not None:
+        cells_placed = sum(1 for instance in netlist.instances.values()
+                           if instance.master != "assign" and instance.master not in blocks)
+        others = cells_placed - total
+        print(f"  placed cells {cells_placed}, of them {others} other than hold buffers, "
+              f"bound {arguments.other_cells}")
+        failed = failed or others > arguments.other_cells
+    verdict = "FAIL" if failed else "PASS"
     print(f"{verdict} hold_buffers: {total} hold-buffer cells, limit {arguments.limit}")
-    return 0 if verdict == "PASS" else 1
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
