@@ -121,15 +121,17 @@ INPUTS_pins         := $(MACROS) $(SDC_FUNC) $(SETTINGS) flow/pins.tcl
 INPUTS_scan_swap    := $(PINS) $(SDC_FUNC) $(SETTINGS) flow/scan_swap.tcl
 INPUTS_power_grid   := $(SCAN_SWAP) $(SDC_FUNC) $(SETTINGS) flow/power_grid.tcl
 INPUTS_global_place := $(POWER_GRID) $(SDC_FUNC) $(SETTINGS) flow/global_place.tcl
-INPUTS_scan_stitch  := $(GLOBAL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/scan_stitch.tcl
-INPUTS_detail_place := $(SCAN_STITCH) $(SDC_FUNC) $(SETTINGS) flow/detail_place.tcl flow/spare_cells.tcl
+INPUTS_scan_stitch  := $(GLOBAL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/scan_stitch.tcl flow/scan_rules.tcl
+INPUTS_detail_place := $(SCAN_STITCH) $(SDC_FUNC) $(SETTINGS) flow/detail_place.tcl flow/spare_cells.tcl flow/macro_ties.tcl flow/clock_nets.tcl
 INPUTS_reports      := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/reports.tcl
 INPUTS_checks       := $(SCAN_STITCH) $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) flow/checks.tcl
 INPUTS_picture      := $(DETAIL_PLACE) flow/picture.tcl
-INPUTS_cts          := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/clock_tree.tcl flow/clock_nets.tcl flow/stage_reports.tcl
+INPUTS_cts          := $(DETAIL_PLACE) $(SDC_FUNC) $(SETTINGS) flow/clock_tree.tcl flow/clock_nets.tcl flow/stage_reports.tcl \
+                       flow/scan_order.tcl flow/scan_rules.tcl
 INPUTS_grt          := $(CLOCK_TREE) $(SDC_FUNC) $(SETTINGS) flow/global_route.tcl flow/stage_reports.tcl
 INPUTS_drt          := $(GLOBAL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/detail_route.tcl flow/pin_strips.tcl flow/stage_reports.tcl
 INPUTS_eco          := $(DETAIL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/eco.tcl flow/misses.tcl flow/pin_strips.tcl \
+                       flow/clock_trim.tcl flow/clock_nets.tcl \
                        flow/stage_reports.tcl
 INPUTS_final        := $(ECO) $(SDC_FUNC) $(SETTINGS) flow/final.tcl
 INPUTS_gds          := $(FINAL) scripts/merge_gds.py

@@ -108,3 +108,15 @@ proc beside_pin {inst macro pin_x pin_y} {
   $inst setLocation [expr {$pin_x + $offset}] $pin_y
   $inst setPlacementStatus PLACED
 }
+
+# The net some levels of tree buffers above a net, no higher than its source
+proc feed_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}

@@ -113,8 +113,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # Each macro clock gate takes the place of a leaf buffer beside its macro's
 # clock pins, fed from the net that feeds the nearest leaf buffer of its
-# source, so that the macro is clocked with the registers of that leaf.
+# source. Its feed moves up the tree once the tree is timed.
 set gate_master [odb::dbDatabase_findMaster [ord::get_db] $macro_clock_gate]
+set macro_feeds {}
 dict for {name entry} $macro_gates {
   lassign $entry macro source
   set gate [$block findInst $name]
@@ -129,6 +130,7 @@ dict for {name entry} $macro_gates {
   lassign [nearest_feed [source_net $source] $pin_x $pin_y] feed distance
   [$gate findITerm CLK] connect $feed
   beside_pin $gate $macro $pin_x $pin_y
+  lappend macro_feeds [list [$gate findITerm CLK] [lindex $macro_pins 0]]
   puts [format "%-45s fed from %-28s %6.1f um away" $name [$feed getName] [expr {$distance / double($dbu)}]]
 }
 
@@ -153,6 +155,7 @@ dict for {key iterms} $macro_pins {
     $iterm connect $net
   }
   beside_pin $buffer [$block findInst $name] $pin_x $pin_y
+  lappend macro_feeds [list [$buffer findITerm A] [lindex $iterms 0]]
   puts [format "%-45s fed from %-28s %6.1f um away" $name [$feed getName] [expr {$distance / double($dbu)}]]
 }
 detailed_placement
@@ -169,6 +172,76 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Macro clock lead
+# ------------------------------------------------------------------------------
+
+# Each macro's feed moves up the tree a level at a time until the macro is
+# clocked the lead ahead of the mean core register at FF. The SRAM inputs
+# need 50 ps of hold in their typical-only view and have some 200 ps of
+# setup to spare at SS, so the lead takes hold cells off their data pins.
+# A macro gate and its wire on a net higher up load the whole branch below
+# it, which once put 430 histogram registers 40 ps late, so a move that
+# makes the latest core register later than the allowance is taken back.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Latest arrival over a list of clock pins
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set core_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
+  if {[get_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    lappend core_clock_pins $pin
+  }
+}
+set core_arrival [mean_arrival $core_clock_pins]
+
+foreach entry $macro_feeds {
+  lassign $entry input macro_pin
+  set pin   [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]]
+  set level 0
+  while {$level < $macro_clock_levels && $core_arrival - [get_property $pin arrival_min_rise] < $macro_clock_lead} {
+    set feed  [$input getNet]
+    set above [feed_above $feed 1]
+    if {$above eq $feed} {
+      break
+    }
+    set before [latest_arrival $core_clock_pins]
+    $input disconnect
+    $input connect $above
+    estimate_parasitics -placement
+    if {[latest_arrival $core_clock_pins] - $before > $macro_clock_slowdown} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    incr level
+  }
+  puts [format "%-45s %d levels up, %5.1f ps ahead of the mean register at FF" \
+    [[$input getInst] getName] $level [expr {$core_arrival - [get_property $pin arrival_min_rise]}]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan order behind the tree
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_order.tcl]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
@@ -179,7 +252,7 @@ repair_timing -setup -setup_margin $setup_margin
 # drive, pad these short paths with about half the cells that buffers take.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 

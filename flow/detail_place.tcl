@@ -11,6 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Spare cells come after scan stitching, so that their flops stay out of
 # the chains
 source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] macro_ties.tcl]
 
 # Slew, load and fanout. The functional mode holds the scan enable, which is
 # buffered like any signal: its case analysis is lifted for this repair alone.

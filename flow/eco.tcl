@@ -24,7 +24,15 @@ write_def     [file rootname $::env(FLOW_OUT)].def
 write_verilog [file rootname $::env(FLOW_OUT)].v
 
 extract_parasitics -ext_model_file $rules -for_timing
-set found [misses]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+source [file join [file dirname [info script]] clock_nets.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+set found [misses $routed_hold_margin $routed_setup_margin]
 puts "misses on the routed design: [expr {[llength $found] ? [join $found {, }] : {none}}]"
 
 # ------------------------------------------------------------------------------
@@ -33,18 +41,13 @@ puts "misses on the routed design: [expr {[llength $found] ? [join $found {, }] 
 
 # Only new and resized cells move, and only the nets on their pins are
 # routed again.
-if {[llength $found]} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
+if {[llength $found] || [llength $trimmed]} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $routed_setup_margin
   unset_case_analysis [get_ports scan_en]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
   set_dont_use $hold_cells
   set_case_analysis 0 [get_ports scan_en]
 
@@ -102,4 +105,5 @@ if {[llength $found]} {
 
 extract_parasitics -ext_model_file $rules -for_timing
 source [file join [file dirname [info script]] stage_reports.tcl]
-puts "misses after the stage: [expr {[llength [misses]] ? [join [misses] {, }] : {none}}]"
+set found [misses $routed_hold_margin $routed_setup_margin]
+puts "misses after the stage: [expr {[llength $found] ? [join $found {, }] : {none}}]"

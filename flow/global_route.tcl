@@ -38,7 +38,7 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold with the scan enable free, as after the tree
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 

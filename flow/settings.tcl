@@ -72,6 +72,12 @@ set scan_flop_twins {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
+# Reordering behind the tree: a link may be captured up to this much later
+# than it is launched (ps at FF) without a hold cell, and a hold cell is
+# priced as this much wire (um)
+set scan_order_allowance   3
+set scan_order_price       30
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
@@ -117,14 +123,25 @@ set unit_gate_pattern      *_gate.u_icg
 set unit_gate_depth        3.000
 set unit_gate_pitch        1.500
 
+# Lead of each macro's clock over the mean core register at FF (ps), the
+# most tree levels that the macro's feed may rise for it, and the most that
+# the rise may delay the latest core register (ps at SS)
+set macro_clock_lead       20
+set macro_clock_levels     2
+set macro_clock_slowdown   0.5
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Hold is kept 10 ps in hand, since flat timing at the top level reads a
-# block's hold a few picoseconds worse than the block alone.
+# Hold is kept 4 ps in hand on estimated wires and 3 ps on extracted ones,
+# and ends that meet the margin get no more: the buffers of a wider margin
+# were most of the hold cells. Setup is kept 10 ps in hand on estimated
+# wires, and the routed stage repairs it up to the release's 20 ps.
 set setup_margin           10
-set hold_margin            10
+set hold_margin            4
+set routed_setup_margin    20
+set routed_hold_margin     3
 set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
@@ -137,6 +154,11 @@ set clock_layers           M4-M7
 set route_setup_limit      -20
 set macro_pin_strip_layer  M5
 set macro_pin_strip_width  0.048
+
+# Most clock drivers that the routed stage resizes to narrow the register
+# clock spread, and the levels of the tree above a register that it tries
+set clock_trim_moves       40
+set clock_trim_levels      3
 
 # ------------------------------------------------------------------------------
 # Finish
