@@ -19,6 +19,11 @@ from netlist import FLOPS, GATES, INVERTERS, PHYSICAL, REPEATERS, Netlist, plain
 
 FULL_LOAD = "workload"
 LIMITS    = {"idle": 0.15, "mask_alone": 0.55}
+
+# Release 1.1 (run R017): full load in W, and the shares that a later
+# release must not exceed
+RELEASE_FULL   = 18.83e-3
+RELEASE_SHARES = {"idle": 0.125, "mask_alone": 0.650}
 UNITS     = ["u_front", "u_mask", "u_trigger", "u_hits", "u_jitter", "u_regs", "u_apb"]
 GROUPS    = UNITS + ["clock tree", "top"]
 CLOCKS    = ["clk", "apb_pclk"]
@@ -348,6 +353,17 @@ def main():
         failed = failed or verdict == "FAIL"
         lines.append(f"{verdict} power_{load}: {1e3 * cells[load]:.3f} mW, {100 * share:.1f}% of full load "
                      f"({1e3 * cells[FULL_LOAD]:.3f} mW), limit {100 * limit:.0f}%")
+
+    # Against release 1.1, at the precision of its figures
+    full = round(1e3 * cells[FULL_LOAD], 2)
+    verdict = "PASS" if full < 1e3 * RELEASE_FULL else "FAIL"
+    failed = failed or verdict == "FAIL"
+    lines.append(f"{verdict} power_release_full: {full:.2f} mW at full load, release 1.1 {1e3 * RELEASE_FULL:.2f} mW")
+    for load, reference in RELEASE_SHARES.items():
+        share = round(100 * cells[load] / cells[FULL_LOAD], 1)
+        verdict = "PASS" if share <= 100 * reference else "FAIL"
+        failed = failed or verdict == "FAIL"
+        lines.append(f"{verdict} power_release_{load}: {share:.1f}% of full load, release 1.1 {100 * reference:.1f}%")
 
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")

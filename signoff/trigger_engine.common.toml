@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # trigger_engine.common.toml
-# Sign-off settings shared by releases 1.0 and 1.1
+# Sign-off settings shared by the block and its changes
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
