@@ -177,3 +177,55 @@ the gating share (97.2% after the change) and the chain lengths (at most
    R31  low      The plan's frozen list left out the pin order.               The frozen table keeps ports, pins, pin order, outline,      sign-off ``frozen`` of
                                                                               placement and clock tree.                                    release 1.1
    ==== ======== ============================================================ ============================================================ ==========================
+
+
+6 Review of release 1.2
+=======================
+
+The plan of release 1.2 (specification section 10) was reviewed before
+its first layout run, by a review that took no part in it and had the
+customer's requirements, the specification and the plan, with the kit's
+timing views and the reports of a trial layout for figures. It worked
+cases through a chain that crosses a gate domain, a shift path between
+two leaves of one gate at FF (11 ps to spare, no hold cell), a data path
+between two point gates (+4.1 ps of hold at FF, +34 ps of setup at SS in
+the trial), shift mode at SS and FF with both clocks at 10 ns, the spare
+cells' clocks and ties (free-running sinks of under 1% of idle power,
+out of the chains and the gating share), the macro lead and the budgets.
+The table lists the faults and their fixes.
+
+.. table:: Findings on release 1.2
+
+   ==== ======== ============================================================ ============================================================ ==========================
+   Row  Severity Failing case                                                 Fix                                                          Covered by
+   ==== ======== ============================================================ ============================================================ ==========================
+   R32  high     The skew target had no definition. With 5% derates and no    The target is the sign-off command's core clock skew figure, goal ``clock_skew_ns`` of
+                 credit for the shared path, two registers of equal delay at  the spread of the registers' clock latencies at SS without   the sign-off configuration
+                 the mean of 214 ps read 21 ps apart, and the trial read 64   derates, held by a goal. The tree is built with a skew limit
+                 to 207 ps by other measures.                                 of 20 ps.
+   R33  high     The power shares were to be no higher than release 1.1's     The locked 15% and 55% stay in force, and the comparison     ``make power``, lines
+                 12.5% and 65.0%, a bound above the locked 55% for mask       with release 1.1 is an added check, with full load in mW.    ``power_release_*``
+                 alone. Full load falls as hold buffers go, so an unchanged
+                 idle power reads as a higher share (12.6%).
+   R34  medium   "Placed cells below 65,399 less the hold buffers removed"    Placed cells are the standard cells of the final netlist     hold-buffer check, bound
+                 had no counting base: the trial failed by 365 cells with tie without taps and fill, as the sign-off command counts them,  on the cells other than
+                 cells and passed by 139 without them. Chains "balanced" was  so at most 60,936 other than hold buffers. One tie cell for  hold buffers; floorplan
+                 not defined.                                                 each macro and value replaces 480. Core chains stay within   check, chain lengths
+                                                                              one flip-flop of each other.
+   R35  medium   The macro lead of one tree level was not what the trial      The feed moves up by arrival until the macro is 20 ps ahead  clock tree log, lead of
+                 built: the ICGx5 in front of the frame memory takes 28 to 30 of the mean core register at FF, by two levels at most, and  each macro; macro class of
+                 ps at FF into its 25 fF, so the SRAM was clocked 6.3 ps      a move that delays the registers of the branch by over 2 ps  the hold-buffer check
+                 after its driver, and nothing reported the lead.             is taken back. The stage log gives each macro's lead.
+   R36  medium   The plan let a later metal-only change use the spares, but   The specification states that the change stage is a full-    none, listed as open
+                 the change stage adds and places cells, and it placed spares layer stage that keeps the spares, which it no longer adds,
+                 of its own under the names of the base spares.               and that a metal-only stage is not written.
+   R37  low      The scan order compared arrivals at SS with 6 ps of          The order compares arrivals at FF with 3 ps of allowance;    sign-off ``slack``,
+                 allowance. Branches of unlike cells scale apart between the  links that it accepts and that miss by a few picoseconds are hold/shift/FF; scan class
+                 corners: 4.0 ps at SS was 6.2 ps at FF, 0.7 ps of slack.     padded.                                                      of the hold-buffer check
+   R38  low      Setup was held 10 ps in hand while the target is +20 ps, and The routed stage repairs every end below 20 ps of setup on   goal
+                 the routed stage repaired only misses below 0.               extracted wires.                                             ``setup_slack_func_SS_ns``
+   R39  low      SRAM figures rested on typical-only views without being      They are marked as estimates, and the hold is 50 ps on every none, a document change
+                 marked as estimates, and the plan gave 4 to 50 ps of hold.   input.
+   R40  low      Two lines of the hold-buffer budget were not derived, and    Every line is derived in section 10.6, and the check has a   hold-buffer check
+                 series that end on scan enables or logic fell in no class.   fourth class for scan enables, logic and ports.
+   ==== ======== ============================================================ ============================================================ ==========================

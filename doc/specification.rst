@@ -576,11 +576,10 @@ then see no clock edge. Every gate's enable is ORed with its domain's
 reset and its test enable is ``scan_en``.
 
 Each macro's clock passes through the macro's own gate (section 5). The
-gate stands beside the macro's clock pins in place of a leaf buffer, fed
-from the net that feeds the nearest leaf buffer of its unit's branch (of
-the free-running tree for the vertex memory), so the macro is clocked
-with the registers of that leaf, as an ungated macro was. The macro
-gates are not unit gates and stay with their macros, away from the root.
+gate stands beside the macro's clock pins, fed from its unit's branch (of
+the free-running tree for the vertex memory) at the level that clocks the
+macro ahead of the registers (section 10.3). The macro gates are not unit
+gates and stay with their macros, away from the root.
 
 The routed tree has a mean insertion delay of 214 ps at SS and 126 ps at
 FF, with 22 ps of skew (run R007, before the macro and point gates).
@@ -661,8 +660,9 @@ straps set the drop, not the pitch.
 --------
 
 Every flip-flop is a scan flip-flop (SDFH), swapped in after the
-floorplan and stitched by location after the first global placement into
-32 chains of at most 700. Chain 0 holds the 91 flip-flops of the
+floorplan, stitched by location after the first global placement into
+32 chains of at most 700, and ordered again within each chain by clock
+leaf once the tree is built (section 10.2). Chain 0 holds the 91 flip-flops of the
 ``apb_pclk`` domain, and chains 1 to 31 those of ``clk``, so no chain mixes
 the two domains, and no chain ends on a synchronizer's first stage. Each
 scan output is the chain's last flip-flop ANDed with ``scan_en``.
@@ -710,7 +710,8 @@ other valid words must be tested.
 
 The RTL was frozen at commit ``0829e11``. A later change to the RTL needs
 a reason from a report, a review finding or a failing test, and
-``signoff/pending`` lists every target not yet met. The changes since are
+the list of open items (``tb/pending`` since release 1.2) names every
+target not yet met. The changes since are
 listed in the table.
 
 .. table:: RTL changes since the freeze
@@ -728,6 +729,8 @@ listed in the table.
                copy for words with a crossing                  limit in run P007 (65.3%)
    ``2da8634`` the point registers of the mask array declared  run R014: the sign-off RTL reader could not
                as packed arrays                                map them as unpacked arrays
+   ``5e8c500`` the hit counters of release 1.1 in the sources  release 1.2 builds the function of release
+                                                               1.1 from the sources (section 10)
    =========== =============================================== ============================================
 
 Release 1.0 of the block is commit ``15a5a2c``. Its release run R016
@@ -739,8 +742,10 @@ gave SIGNOFF PASS for both releases with the same exception.
 9 Release 1.1
 =============
 
-Release 1.1 adds the hit counters of section 4.5 to the routed layout of
-release 1.0 as an engineering change (ECO). The chip team then
+Release 1.1 added the hit counters of section 4.5 to the routed layout of
+release 1.0 as an engineering change (ECO). This section describes that
+release as it was built. Release 1.2 (section 10) builds the same
+function from the sources. The chip team then
 re-integrates a block whose pins, outline, placement and clock tree are
 those of release 1.0, except for the cells that the change adds or
 removes.
@@ -839,3 +844,190 @@ inputs are tied. It is in no scan chain, and counts as a flip-flop
 neither in the scan shift simulation nor in the clock gating share. The count of groups and its reason are given in
 the change's run record, with the change's own targets.
 
+
+10 Release 1.2
+==============
+
+Release 1.2 is a full-layer re-spin of the block with the function of
+release 1.1. The hit counters of section 9.1 are part of the sources, and
+the layout is built anew from synthesis. The pins, pin order, outline,
+port budgets, latencies and registers are those of releases 1.0 and 1.1.
+The re-spin spends its effort on two weaknesses of the release 1.1
+layout: its 4,462 hold-buffer cells (HB1 to HB4), about 7% of its 65,399
+placed cells, and its core clock skew of 45 ps.
+
+10.1 Hold buffers of release 1.1
+--------------------------------
+
+The hold-buffer cells of the release 1.1 netlist fall into classes by the
+pins at the end of their series, as the project's hold-buffer check
+reports them. A gate domain is the set of flip-flops behind one clock
+gate, or behind none.
+
+.. table:: Hold-buffer cells of release 1.1 (run R017)
+
+   ============= ===== ====== ======================================================
+   Class         Cells Series Launch and capture
+   ============= ===== ====== ======================================================
+   scan input    2,462  2,027 1,980 series between two gate domains, 22 from a
+                              ``scan_in`` port
+   macro pin     1,225    548 into the SRAM inputs
+   data            754    509 331 series between two gate domains, 80 from input
+                              ports, the rest from logic
+   other            21     14 scan enables and logic
+   total         4,462  3,098
+   ============= ===== ====== ======================================================
+
+The chains of release 1.0 were stitched by location before the tree was
+built. Synthesis infers about 1,200 clock gates from register enables,
+most of them with 5 to 7 flip-flops, so nearly every link of a chain ran
+from one gate domain to another. The two clock paths of such a link
+share the tree only down to the gates, and the 5% early and late derates
+on the rest take about 10 ps of the link's hold slack at FF. A link
+between two flip-flops on one leaf net keeps about 17 ps (a
+clock-to-output of 31 ps less 6 ps of hold time and the 8 ps of
+uncertainty). The flow held hold 10 ps in hand on estimated wires, and
+its repair padded ends that met that margin narrowly as well, so about
+one scan-input buffer in three stood on a link that already met it. The
+macro gates took the place of leaf buffers, so each SRAM was clocked with
+the registers that drive it, and every input needed the 50 ps of hold
+that the typical-only SRAM view gives (an estimate, as every SRAM figure
+here). The 63 buffers and the 20 ps of skew that the change of release
+1.1 added are counted in these classes and in the skew.
+
+10.2 Scan order
+---------------
+
+The chains are stitched by location after the first global placement,
+as in release 1.0, so that the flow's checks through placement see them.
+Once the clock tree is built and timed, each chain is ordered again
+within its own flip-flops, ports and output gate:
+
+#. The chain's flip-flops are grouped by the leaf net on their clock
+   pins. A group is visited as a whole, by nearest neighbour from the
+   point where the chain stands.
+#. The next group is the one of lowest price, which is its distance from
+   the chain's last flip-flop, plus the price of a hold cell (30 um of
+   wire) where the group's latest clock arrival at FF comes more than
+   3 ps after the earliest arrival of the group before it. The chain so
+   runs from late to early clocks where that costs little wire.
+#. A flip-flop that is not a synchronizer stage ends the chain, as
+   before.
+
+Every chain keeps one clock. A chain cannot keep one gate domain, since
+the 31 core chains share about 1,200 of them, but it enters each of its
+domains once. A lockup latch on every crossing would cost a cell on each
+of about 2,500 links, where the order leaves a few hundred links that
+need a hold cell, so lockup latches serve only links between clocks,
+which no chain has. The rule prices arrivals without the derates, so a
+link that it accepts can still miss hold by a few picoseconds, and the
+repair of section 10.4 pads it.
+
+Chain lengths stay as stitched: 91 flip-flops on ``apb_pclk`` in chain
+0, and 298 or 299 on ``clk`` in chains 1 to 31, so the core chains are
+within one flip-flop of each other. The scan shift simulation takes its
+chain lengths and ends from the order that the clock tree stage writes.
+
+10.3 Clock structure
+--------------------
+
+The unit gates stand at the root as in section 7.2. Every other gate,
+the point gates, the hit counters' gates and the gates that synthesis
+infers, is a sink of the tree builder, which balances its branch against
+the free-running flip-flops. No gate hangs on a leaf buffer's feed, as
+the change of release 1.1 had to do. The tree is built with a skew limit
+of 40 ps, which holds back about 20 ps for routing, and a sink slew of
+60 ps. The skew target is the sign-off command's core clock skew figure,
+which is taken over the registers' clock pins at SS and does not count
+the SRAMs.
+
+Each macro gate stands beside its macro's clock pins. Once the tree is
+timed, its feed moves up the unit's branch a level at a time until the
+SRAM is clocked 20 ps ahead of the mean core register at FF, or until it
+reaches the unit gate's output. The SRAM inputs then need less hold from
+their data paths. Their setup has about 200 ps to spare at SS and their
+outputs gain the same time, both estimates from the typical-only view.
+The stage log gives the lead that each macro reached.
+
+The write masks of the register files are tied high and the unused data
+bits of the histogram memories low. One tie cell beside each macro's pin
+edge serves all its pins of one value, where the repair would give each
+of the 480 pins a tie cell of its own.
+
+10.4 Hold and setup
+-------------------
+
+Hold is met by the structure first: the scan order, the tree's balance
+of gated branches, and the macro lead. The repair after the tree and at
+global route then holds 4 ps in hand on estimated wires at SS and FF,
+with ``scan_en`` free so that shift paths are timed, and pads only the
+ends that miss it. The routed stage repairs on extracted wires the ends
+that miss 3 ps of hold or 20 ps of setup, so that the setup target is
+not left to the estimates. Setup is held 10 ps in hand before routing.
+The locked 8 ps of hold uncertainty stays in every analysis.
+
+10.5 Spare cells
+----------------
+
+The spare cells of section 9.3 are part of the base layout from
+placement on, with the same mix, the same 6 by 4 grid and the same 13
+groups. They are placed before the first legalization, after the scan
+stitch, so the spare flip-flops are in no chain. Their clock pins are on
+the ``clk`` port's net, so that the tree builder takes them as sinks,
+and their other inputs are on the group's tie cell. A later change can
+use them by metal alone. The change stage of section 9.2 is a full-layer
+stage, which adds and places cells, and it keeps the spares as they are.
+A metal-only stage that maps a change onto the spares is not written.
+
+10.6 Targets
+------------
+
+The hold-buffer budget is derived from the classes of section 10.1. The
+order leaves about 300 of some 2,500 crossings between leaf nets below
+the margin before repair, at about 1.2 cells a series (release 1.1's
+ratio), so 400. The macro lead takes up to one tree level and the macro
+gate's delay off the 50 ps that each SRAM input needs, which leaves about
+one cell on each of the 548 series, and 700 with room. The data line
+keeps release 1.1's 80 series from input ports (about 120 cells) and its
+100 from logic (150), and the balanced tree halves the 331 series
+between gate domains (130), so 400.
+
+.. table:: Hold-buffer budget of release 1.2
+
+   ============ ============ ===========
+   Class        Release 1.1  Budget
+   ============ ============ ===========
+   scan input   2,462        400
+   macro pin    1,225        700
+   data, other  775          400
+   total        4,462        1,500
+   ============ ============ ===========
+
+The targets of release 1.2 are given in the table. The sign-off
+configuration holds the figures that the sign-off command reports as
+goals, and the project's own checks hold the rest. The locked limits,
+among them the idle share of 15% and the mask-alone share of 55%, stay in
+force beside them. Placed cells are the standard cells of the final
+netlist, without taps and fill, as the sign-off command counts them.
+
+.. table:: Targets of release 1.2
+
+   ============================== ================== ========================================== ===================
+   Figure                         Release 1.1 (R017) Release 1.2                                Checked by
+   ============================== ================== ========================================== ===================
+   hold-buffer cells              4,462              at most 1,500, split by class              hold-buffer check
+   core clock skew at SS          45.2 ps            at most 25 ps                              goal
+   setup slack at SS              +26.6 ps           at least +20 ps                            goal
+   hold slack at FF and SS        +8.7 / +21.0 ps    at least 0 with the 8 ps of uncertainty    locked limits
+   placed cells                   65,399             below 65,399 less the hold-buffer cells    hold-buffer check
+                                                     removed, so at most 60,936 cells other
+                                                     than hold buffers
+   standard-cell power, full load 18.83 mW           below 18.83 mW                             power check
+   idle and mask-alone shares     12.5%, 65.0%       no higher                                  power check
+   scan chains                    32, 91 to 411      32, core chains within one flip-flop,      floorplan check,
+                                                     every flip-flop, shift passes              scan simulation
+   pins and outline               the L, 304 pins    equal to release 1.1's                     LEF comparison
+   ============================== ================== ========================================== ===================
+
+Relaxed uncertainty, a hold margin taken from the 8 ps, a false or
+multicycle path or a lower gating share are not used to meet them.
