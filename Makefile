@@ -117,7 +117,7 @@ FORCE:
 INPUTS_synth        := $(RTL) $(SDC_FUNC) tools/synth.tcl
 INPUTS_floorplan    := $(SYNTH) $(SDC_FUNC) $(SETTINGS) flow/floorplan.tcl
 INPUTS_macros       := $(FLOORPLAN) $(SDC_FUNC) $(SETTINGS) flow/macros.tcl
-INPUTS_pins         := $(MACROS) $(SDC_FUNC) $(SETTINGS) flow/pins.tcl
+INPUTS_pins         := $(MACROS) $(SDC_FUNC) $(SETTINGS) flow/pins.tcl flow/released_pins.tcl
 INPUTS_scan_swap    := $(PINS) $(SDC_FUNC) $(SETTINGS) flow/scan_swap.tcl
 INPUTS_power_grid   := $(SCAN_SWAP) $(SDC_FUNC) $(SETTINGS) flow/power_grid.tcl
 INPUTS_global_place := $(POWER_GRID) $(SDC_FUNC) $(SETTINGS) flow/global_place.tcl
@@ -720,6 +720,10 @@ RELEASE_PINS := tests/cases/release_1_1_pins.lef
 
 compare_lef: $(HANDOFF)/$(DESIGN).lef $(RELEASE_PINS) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --reference $(RELEASE_PINS) --changed $<
+
+# The pins that the placer set in release 1.1 stand at its places
+flow/released_pins.tcl: $(RELEASE_PINS) scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $< --ports 'apb_*' rst_n 'trg_*' --output $@
 
 release_pins: $(BUILD)/releases/1.1/build/eco/handoff/$(DESIGN).lef
 	{ echo "# Pins and outline of the release 1.1 abstract, written by make release_pins"; \

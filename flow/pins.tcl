@@ -55,26 +55,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 place_pin -pin_name scan_en -layer $pin_layer_vertical \
   -location [list [on_track [expr {$die_width / 2}]] 0] -force_to_die_boundary
 
-# APB and the core reset beside the register file and the frame memory
-set apb_end [expr {$pin_apb_share * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {apb_* rst_n}] -region bottom:$pin_corner_clearance-$apb_end
-
 # ------------------------------------------------------------------------------
-# Left edge
+# Released pins
 # ------------------------------------------------------------------------------
 
-# Controller pins along the record FIFO
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set fifo [$inst getBBox]
+# APB, the core reset and the controller pins stand where releases 1.0 and
+# 1.1 put them, since the chip routes to those places. The pin placer set
+# them from the netlist's connections, so a new synthesis would move them.
+source [file join [file dirname [info script]] released_pins.tcl]
+
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    error "pin [$bterm getName] has no place"
   }
 }
-set fifo_bottom [expr {[$fifo yMin] / double($dbu)}]
-set fifo_top    [expr {[$fifo yMax] / double($dbu)}]
-set_io_pin_constraint -pin_names [get_ports trg_*] -region left:$fifo_bottom-$fifo_top
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_clearance -exclude top:* -exclude right:*
 
 # ------------------------------------------------------------------------------
 # Save

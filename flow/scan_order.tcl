@@ -17,13 +17,19 @@ source [file join [file dirname [info script]] scan_rules.tcl]
 # Chains as stitched
 # ------------------------------------------------------------------------------
 
-# The scan flop or port that drives a net, through buffers and the pairs of
-# inverters that repair puts in
+proc repeater {master} {
+  expr {[regexp {^(BUF|HB|INV|CKINV)} $master]}
+}
+
+# The scan flop or port that drives a net, through buffers and inverters.
+# Repair under the functional mode's case analysis may leave an inverter
+# alone on a link, since the scan input is not read there; every link is
+# stitched anew from the scan flop's output below, which restores the
+# chain's polarity.
 proc scan_source {net} {
-  set inversions 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      return [list port [$bterm getName] $inversions]
+      return [list port [$bterm getName]]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -37,20 +43,14 @@ proc scan_source {net} {
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      return [list flop $inst $inversions]
+      return [list flop $inst]
     }
-    if {[string match INV* $master]} {
-      incr inversions
-    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
-      return [list cell $inst $inversions]
+    if {![repeater $master]} {
+      return [list cell $inst]
     }
     set net [[$inst findITerm A] getNet]
   }
   return {}
-}
-
-proc repeater {master} {
-  expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
 }
 
 set next_flop [dict create]
@@ -59,10 +59,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
-  lassign [scan_source [[$inst findITerm SI] getNet]] kind source inversions
-  if {$kind ne "" && $inversions % 2} {
-    error "scan input of [$inst getName] is inverted"
-  }
+  lassign [scan_source [[$inst findITerm SI] getNet]] kind source
   switch -- $kind {
     flop    { dict set next_flop [$source getName] $inst }
     port    { regexp {\[(\d+)\]} $source all chain; dict set heads $chain $inst }

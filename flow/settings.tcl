@@ -56,7 +56,6 @@ set pin_layer_vertical     M5
 set pin_pitch_notch        0.720
 set pin_notch_clearance    0.200
 set pin_corner_clearance   6.000
-set pin_apb_share          0.45
 
 # ------------------------------------------------------------------------------
 # Scan
