@@ -133,7 +133,7 @@ INPUTS_drt          := $(GLOBAL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/detail_route
 INPUTS_eco          := $(DETAIL_ROUTE) $(SDC_FUNC) $(SETTINGS) flow/eco.tcl flow/misses.tcl flow/pin_strips.tcl \
                        flow/clock_trim.tcl flow/clock_nets.tcl \
                        flow/stage_reports.tcl
-INPUTS_final        := $(ECO) $(SDC_FUNC) $(SETTINGS) flow/final.tcl
+INPUTS_final        := $(ECO) $(SDC_FUNC) $(SETTINGS) flow/final.tcl flow/stage_reports.tcl
 INPUTS_gds          := $(FINAL) scripts/merge_gds.py
 INPUTS_image        := $(FINAL) flow/layout_picture.tcl
 INPUTS_handoff      := $(FINAL) $(SDC_FUNC) $(SETTINGS) flow/handoff.tcl
@@ -284,7 +284,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/hash/handoff_sdc.sha256
 # only, so the shift mode's report comes from the session that writes its
 # constraints.
 HANDOFF_CHECK        := $(BUILD)/handoff_check
-HANDOFF_REPORT_func  := $(REPORTS)/5_3_eco.timing.txt
+HANDOFF_REPORT_func  := $(REPORTS)/6_1_final.timing.txt
 HANDOFF_REPORT_shift := $(REPORTS)/$(DESIGN)_shift.timing.txt
 HANDOFF_SESSIONS     := func_slow func_fast shift_slow shift_fast
 HANDOFF_VIEWS        := $(HANDOFF)/$(DESIGN).v $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).spef)
