@@ -53,7 +53,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: all synth floorplan place ci check signoff checks check_floorplan test_check_floorplan equivalence test_equivalence early picture clean
-.PHONY: cts route eco final gds handoff layout_picture check_handoff test_check_handoff
+.PHONY: cts route eco final gds handoff layout_picture readme_picture check_handoff test_check_handoff
 
 all: final gds layout_picture
 
@@ -218,6 +218,12 @@ $(REPORTS)/6_1_final.floorplan.txt: $(FINAL) $(MACROS) scripts/check_floorplan.p
 $(FINAL_GDS): $(BUILD)/hash/gds.sha256
 	$(call timed,gds,klayout -zz -r scripts/merge_gds.py -rd design=$(FINAL_DEF) -rd output=$@ \
 	  -rd platform=$(PLATFORM_DIR))
+
+# The README's picture, reduced in size and colours
+README_IMAGE := doc/images/$(DESIGN)_1_2.png
+
+readme_picture: $(LAYOUT_IMAGE)
+	convert $< -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
 
 $(LAYOUT_IMAGE): $(BUILD)/hash/image.sha256
 	$(call timed,layout_picture,QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ \

@@ -201,12 +201,13 @@ The table lists the faults and their fixes.
    ==== ======== ============================================================ ============================================================ ==========================
    R32  high     The skew target had no definition. With 5% derates and no    The target is the sign-off command's core clock skew figure, goal ``clock_skew_ns`` of
                  credit for the shared path, two registers of equal delay at  the spread of the registers' clock latencies at SS without   the sign-off configuration
-                 the mean of 214 ps read 21 ps apart, and the trial read 64   derates, held by a goal. The tree is built with a skew limit
-                 to 207 ps by other measures.                                 of 20 ps.
+                 the mean of 214 ps read 21 ps apart, and the trial read 64   derates, held by a goal. Routing adds about 5 ps that the
+                 to 207 ps by other measures.                                 tree builder cannot see, so the routed stage resizes clock
+                                                                              drivers to narrow the spread.
    R33  high     The power shares were to be no higher than release 1.1's     The locked 15% and 55% stay in force, and the comparison     ``make power``, lines
-                 12.5% and 65.0%, a bound above the locked 55% for mask       with release 1.1 is an added check, with full load in mW.    ``power_release_*``
-                 alone. Full load falls as hold buffers go, so an unchanged
-                 idle power reads as a higher share (12.6%).
+                 12.5% and 65.0%, a bound above the locked 55% for mask       with release 1.1 is an added check, with full load in mW.    ``power_release_*``;
+                 alone. Full load falls as hold buffers go, so an unchanged   The idle share against release 1.1 is listed as a miss where ``tb/pending``
+                 idle power reads as a higher share (12.6%).                  it fails for that cause.
    R34  medium   "Placed cells below 65,399 less the hold buffers removed"    Placed cells are the standard cells of the final netlist     hold-buffer check, bound
                  had no counting base: the trial failed by 365 cells with tie without taps and fill, as the sign-off command counts them,  on the cells other than
                  cells and passed by 139 without them. Chains "balanced" was  so at most 60,936 other than hold buffers. One tie cell for  hold buffers; floorplan
@@ -214,8 +215,8 @@ The table lists the faults and their fixes.
                                                                               one flip-flop of each other.
    R35  medium   The macro lead of one tree level was not what the trial      The feed moves up by arrival until the macro is 20 ps ahead  clock tree log, lead of
                  built: the ICGx5 in front of the frame memory takes 28 to 30 of the mean core register at FF, by two levels at most, and  each macro; macro class of
-                 ps at FF into its 25 fF, so the SRAM was clocked 6.3 ps      a move that delays the registers of the branch by over 2 ps  the hold-buffer check
-                 after its driver, and nothing reported the lead.             is taken back. The stage log gives each macro's lead.
+                 ps at FF into its 25 fF, so the SRAM was clocked 6.3 ps      a move that makes the latest core register later by over 0.5 the hold-buffer check
+                 after its driver, and nothing reported the lead.             ps is taken back. The stage log gives each macro's lead.
    R36  medium   The plan let a later metal-only change use the spares, but   The specification states that the change stage is a full-    none, listed as open
                  the change stage adds and places cells, and it placed spares layer stage that keeps the spares, which it no longer adds,
                  of its own under the names of the base spares.               and that a metal-only stage is not written.
@@ -226,6 +227,6 @@ The table lists the faults and their fixes.
                  the routed stage repaired only misses below 0.               extracted wires.                                             ``setup_slack_func_SS_ns``
    R39  low      SRAM figures rested on typical-only views without being      They are marked as estimates, and the hold is 50 ps on every none, a document change
                  marked as estimates, and the plan gave 4 to 50 ps of hold.   input.
-   R40  low      Two lines of the hold-buffer budget were not derived, and    Every line is derived in section 10.6, and the check has a   hold-buffer check
+   R40  low      Two lines of the hold-buffer budget were not derived, and    Every line is derived in section 10.7, and the check has a   hold-buffer check
                  series that end on scan enables or logic fell in no class.   fourth class for scan enables, logic and ports.
    ==== ======== ============================================================ ============================================================ ==========================

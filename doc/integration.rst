@@ -11,10 +11,12 @@ beside its channel's ADC capture block, which fills the upper-right
 notch of the block's L-shaped outline, and faces the acquisition
 controller across the die with its left edge. The block is closed flat
 on ASAP7 at 1.0625 GHz. Figures in these notes come from the runs that
-they name, which ``runs/`` records. The layout figures come from the
-closure run R015 on commit ``dfe032f``, which the release run R016 of
-release 1.0 (commit ``15a5a2c``) repeated with the same layout and
-figures.
+they name, which ``runs/`` records. The layout figures of sections 2 to
+10 come from the closure run R015 on commit ``dfe032f``, which the
+release run R016 of release 1.0 (commit ``15a5a2c``) repeated with the
+same layout and figures, except the power note of section 8, which
+gives release 1.2. Sections 11 and 12 give what releases 1.1 and 1.2
+change against them.
 
 2 Outline and pins
 ==================
@@ -234,26 +236,26 @@ strap would by estimate take 4.2 mV of the 7 mV.
 ============
 
 The table gives the power of the three loads at TT from the testbench's
-own activity on the routed layout of run R015 (power run P011). The targets
-count standard cells only. The macro figures rest on the kit's single
-library view of each SRAM and are estimates. Each macro clock pin is
-gated, so macro power follows the accesses of each load.
+own activity on the routed layout of release 1.2 (run R021, power run
+P013). The targets count standard cells only. The macro figures rest on
+the kit's single library view of each SRAM and are estimates. Each macro
+clock pin is gated, so macro power follows the accesses of each load.
 
 .. table:: Power of the three loads
 
    ================================= ============== ============= ============ ==============
    Load                              Standard cells Share of full Target       Macros
    ================================= ============== ============= ============ ==============
-   full load, 4 Gb/s PRBS, all on    18.68 mW       100%                       20.7 mW
-   idle, clocks running, valid low   2.25 mW        12.1%         at most 15%  2.3 mW
-   mask test alone, 2 Gb/s pattern   12.11 mW       64.8%         at most 55%  1.2 mW
+   full load, 4 Gb/s PRBS, all on    18.59 mW       100%                       20.7 mW
+   idle, clocks running, valid low   2.37 mW        12.8%         at most 15%  2.3 mW
+   mask test alone, 2 Gb/s pattern   11.94 mW       64.2%         at most 55%  1.2 mW
    ================================= ============== ============= ============ ==============
 
 The mask-alone figure misses its target, and the block is not signed off
 for it. The front end and the mask array, which the mask test needs as
 much at 2 Gb/s as at 4 Gb/s, are about two thirds of full load with
 their share of the clock tree. Four attempts are recorded in the power
-record.
+record. Release 1.0 gave 18.68 mW, 12.1% and 64.8% (run R015).
 
 9 Hand-off views
 ================
@@ -327,4 +329,53 @@ count the core clock's budgets from a register of the changed tree,
 which is within 4 ps of the mean arrival, as release 1.0's was. The
 spare cells (13 groups of 12, specification section 9.3) serve
 metal-only changes after the hand-off.
+
+12 Release 1.2
+==============
+
+Release 1.2 is a full-layer re-spin with the function of release 1.1,
+built from the sources, so the chip team integrates it in the place of
+release 1.1. The figures of this section come from its record run
+R021.
+
+The pins, their order and the outline equal release 1.1's, which a
+comparison of the two abstracts confirms (``make compare_lef``). The
+port budgets, the clocks, the reset and scan ports, the registers and
+the latencies are unchanged: the trigger fires 10 cycles after the hit
+word and the loop latency is 11 cycles. The hand-off views are built and
+checked as before. The table lists what changes for the chip.
+
+.. table:: What release 1.2 changes for the chip
+
+   ============================== ==================================================================
+   Item                           Release 1.2 against release 1.1
+   ============================== ==================================================================
+   Cells                          61,931 placed against 65,399, of them 1,093 hold buffers against
+                                  4,462; 13 spare groups as before, now part of the base layout
+   Scan chains                    the same 32 ports, chains ordered anew by clock leaf, 91 to 299
+                                  flip-flops against 91 to 411
+   Internal timing                setup at SS +42.4 ps against +26.6 ps, hold at FF +1.1 ps against
+                                  +8.7 ps, core clock skew 23.8 ps against 45.2 ps
+   Liberty view, SS               ``smp_data[0]`` setup -68.3 ps against -24.6 ps and hold 129.3 ps
+                                  against 89.5 ps; ``trg_rec_ready`` setup 142.1 ps against
+                                  152.8 ps; ``trg_out`` from ``clk`` 327.9 ps against 336.6 ps
+   Liberty view, FF               ``smp_data[0]`` hold 79.2 ps against 64.8 ps; ``trg_out`` from
+                                  ``clk`` 188.0 ps against 191.3 ps
+   Boundary at the trial top      ``trg_out`` setup slack 665.7 ps against 658.4 ps at SS, sample
+                                  hold 100.6 ps at SS and 41.9 ps at FF, views within 0.3 ps of
+                                  flat timing
+   Power, full / idle / mask      18.59 / 2.37 / 11.94 mW against 18.81 / 2.35 / 12.23 mW in the
+   alone (standard cells, TT)     same analysis of release 1.1
+   ============================== ==================================================================
+
+The Liberty figures are the first entries of each table, at the
+smallest slew and load. The sample inputs need more hold at the pin than
+in release 1.1, because the repair no longer pads input paths that meet
+hold with some picoseconds to spare; the capture block in the notch of
+the trial top still meets it by 100.6 ps at SS and 41.9 ps at FF. Inside
+the block, hold is held to 3 ps on extracted wires, where release 1.1
+kept about 10 ps, and the block's sign-off reads +1.1 ps at FF. A flat
+timing run at the chip level can read a block's hold a few picoseconds
+worse than the block alone, and may then show internal hold misses of
+that size.
 

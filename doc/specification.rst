@@ -737,7 +737,10 @@ Release 1.0 of the block is commit ``15a5a2c``. Its release run R016
 gave SIGNOFF PASS, and every own check passed but the mask-alone power,
 which ``signoff/pending`` lists, so the block is not signed off for it.
 Release 1.1 (section 9) is commit ``82d20b3``, and its release run R018
-gave SIGNOFF PASS for both releases with the same exception.
+gave SIGNOFF PASS for both releases with the same exception. Release 1.2
+(section 10) builds the same function from the sources; its record run
+R021 gave SIGNOFF PASS, with the mask-alone power and its idle share
+against release 1.1 open.
 
 9 Release 1.1
 =============
@@ -921,7 +924,7 @@ of about 2,500 links, where the order leaves a few hundred links that
 need a hold cell, so lockup latches serve only links between clocks,
 which no chain has. The rule prices arrivals without the derates, so a
 link that it accepts can still miss hold by a few picoseconds, and the
-repair of section 10.4 pads it.
+repair of section 10.5 pads it.
 
 Chain lengths stay as stitched: 91 flip-flops on ``apb_pclk`` in chain
 0, and 298 or 299 on ``clk`` in chains 1 to 31, so the core chains are
@@ -938,13 +941,22 @@ the free-running flip-flops. No gate hangs on a leaf buffer's feed, as
 the change of release 1.1 had to do. The tree is built with a skew limit
 of 40 ps, which holds back about 20 ps for routing, and a sink slew of
 60 ps. The skew target is the sign-off command's core clock skew figure,
-which is taken over the registers' clock pins at SS and does not count
-the SRAMs.
+the spread of the registers' clock latencies at SS without derates, which
+does not count the SRAMs. Routing adds about 5 ps to the tree's own
+spread, which the tree builder cannot see, and a tighter tree limit cost
+over 260 clock buffers (run R019). The routed stage therefore resizes
+clock drivers on extracted wires: a driver of the latest register's
+clock, from its leaf upward, is sized up a step, or one of the earliest
+register's down, and a step that does not narrow the spread is taken
+back.
 
 Each macro gate stands beside its macro's clock pins. Once the tree is
-timed, its feed moves up the unit's branch a level at a time until the
-SRAM is clocked 20 ps ahead of the mean core register at FF, or until it
-reaches the unit gate's output. The SRAM inputs then need less hold from
+timed, its feed moves up the unit's branch a level at a time, by two
+levels at most, until the SRAM is clocked 20 ps ahead of the mean core
+register at FF. The gate and its wire load the net that it moves to, and
+on the histogram branch that once put 430 registers 40 ps late (run
+R019), so a move that makes the latest core register later by over
+0.5 ps is taken back. The SRAM inputs then need less hold from
 their data paths. Their setup has about 200 ps to spare at SS and their
 outputs gain the same time, both estimates from the typical-only view.
 The stage log gives the lead that each macro reached.
@@ -954,7 +966,17 @@ bits of the histogram memories low. One tie cell beside each macro's pin
 edge serves all its pins of one value, where the repair would give each
 of the 480 pins a tie cell of its own.
 
-10.4 Hold and setup
+10.4 Pins
+---------
+
+The notch, clock and scan pins are placed by rule, as in release 1.0. The
+pin placer set the APB, core reset and controller pins within their edge
+regions from the netlist's connections, so a new synthesis would move
+them (run R020). These 157 pins are placed from a table written from the
+release 1.1 abstract (``flow/released_pins.tcl``), and the pin stage fails
+on a pin left without a place.
+
+10.5 Hold and setup
 -------------------
 
 Hold is met by the structure first: the scan order, the tree's balance
@@ -966,7 +988,7 @@ that miss 3 ps of hold or 20 ps of setup, so that the setup target is
 not left to the estimates. Setup is held 10 ps in hand before routing.
 The locked 8 ps of hold uncertainty stays in every analysis.
 
-10.5 Spare cells
+10.6 Spare cells
 ----------------
 
 The spare cells of section 9.3 are part of the base layout from
@@ -979,7 +1001,7 @@ use them by metal alone. The change stage of section 9.2 is a full-layer
 stage, which adds and places cells, and it keeps the spares as they are.
 A metal-only stage that maps a change onto the spares is not written.
 
-10.6 Targets
+10.7 Targets
 ------------
 
 The hold-buffer budget is derived from the classes of section 10.1. The

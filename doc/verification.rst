@@ -263,8 +263,15 @@ decks. The project's own scripts cover what it does not measure.
    ``make check_floorplan``   utilization on the L, keep-outs, pin sides, macro    ``tests/cases/check_floorplan_bad``
                               orientation, chains, layers, SLVT share
    ``make power``             idle at most 15%, mask alone at most 55% of full     a missing activity file
-                              load, standard cells at TT
+                              load, standard cells at TT; full load below release
+                              1.1's 18.83 mW, idle and mask-alone shares no higher
+                              than its 12.5% and 65.0%
    ``make clock_gating``      at least 90% of flops behind clock gates             ``tests/cases/clock_gating_bad``
+   ``make hold_buffers``      at most 1,500 hold-buffer cells, reported by class,  ``tests/cases/hold_buffers_bad``, five hold
+                              and at most 60,936 placed cells other than hold      buffers against a limit of four (in CI)
+                              buffers
+   ``make compare_lef``       the hand-off abstract's pins and outline equal       a copy of an abstract with one pin moved
+                              release 1.1's                                        (in CI)
    ``make scan_sim``          a pattern shifted through every chain                a netlist with one chain cut
    ``make reset_sim``         no control output unknown after each reset, four     an output register without reset
                               states
@@ -480,3 +487,25 @@ conditions.
    copy on any read at the offset, in every region       pass        fail: the same two reads
    copy on a read at the offset in any register page     pass        fail: the same two reads
    ===================================================== =========== ==================================================
+
+6 Release 1.2
+=============
+
+Release 1.2 carries the function of release 1.1 in its sources, and the
+bench under ``tb/`` is the locked copy of release 1.1's bench, which the
+sign-off command's lock check compares. Cases that the locked bench
+cannot express stand in ``tb/pending`` with their reasons: the fixed
+edge 11 of the counters and a POINTS_TESTED read that ends with
+``apb_pslverr`` (section 5.1). The bench, mutant and coverage checks run
+on the new sources in CI, and the record run R020 runs every check of
+this document on the layout of release 1.2.
+
+The flow's new steps are held by checks that exist for them: the scan
+order by the scan shift simulation through every chain, which reads the
+chain lengths and ends that the clock tree stage writes, and by the
+floorplan check's chain rules; the macro lead and the clock trim by the
+sign-off command's hold, setup and clock checks; the shared tie cells by
+the equivalence check and the sign-off command's extraction, which found
+their first names clashing (run R019). The hold-buffer check and the
+pin comparison are new own checks with bad inputs of their own.
+

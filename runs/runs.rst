@@ -36,6 +36,9 @@ run that decided something has a record beside this table.
    R016  15a5a2c sign-off, full    +37.4     0        +8.5      0        0      10,951     r016_release.rst
    R017  2a089b2 change, sign-off  +26.6     0        +8.7      0        0      11,103     r017_release_1_1_change.rst
    R018  82d20b3 sign-off, both    +26.6     0        +8.7      0        0      11,103     r018_release_1_1.rst
+   R019  variant final, 8 trials   +20.5     0        +3.2      0        0      11,103     r019_release_1_2_trials.rst
+   R020  d534407 sign-off, full    +31.4     0        +2.5      0        0      11,103     r020_release_1_2_first.rst
+   R021  f0d4336 sign-off, full    +42.4     0        +1.1      0        0      11,103     r021_release_1_2_record.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
@@ -60,4 +63,6 @@ activity over each load's window, standard cells only.
    P009  86581c4 routed             18.97     11.7%    65.2%        p001_power_loads.rst
    P010  c497c36 routed             18.33     11.8%    64.3%        p001_power_loads.rst
    P011  dfe032f routed, R015       18.68     12.1%    64.8%        p001_power_loads.rst
+   P012  d534407 routed, R020       18.66     12.9%    64.7%        r020_release_1_2_first.rst
+   P013  f0d4336 routed, R021       18.59     12.8%    64.2%        r021_release_1_2_record.rst
    ===== ======= ================== ========= ======== ============ ========================

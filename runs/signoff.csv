@@ -7,19 +7,19 @@ trigger_engine,bench_loop_latency_cycles,11
 trigger_engine,bench_points_per_cycle,16
 trigger_engine,bench_points_untested,0
 trigger_engine,bench_trigger_latency_cycles,10
-trigger_engine,cell_area_um2,9653.36
+trigger_engine,cell_area_um2,9591.13
 trigger_engine,core_area_um2,25124.1
 trigger_engine,die_area_um2,25828
 trigger_engine,excepted_endpoints,328
 trigger_engine,exceptions,14
-trigger_engine,hold_slack_ns,0.008548
+trigger_engine,hold_slack_ns,0.00112
 trigger_engine,max_delays_ns,0.941
 trigger_engine,period_ns,0.941
-trigger_engine,power_mw,52.649
-trigger_engine,setup_slack_ns,0.037379
-trigger_engine,synth_cells,57411
-trigger_engine,timed_endpoints,40320
-trigger_engine,wire_length_um,377390
+trigger_engine,power_mw,52.5546
+trigger_engine,setup_slack_ns,0.042421
+trigger_engine,synth_cells,58617
+trigger_engine,timed_endpoints,41162
+trigger_engine,wire_length_um,395015
 trigger_engine_1_1,bench_crossings_dropped,0
 trigger_engine_1_1,bench_cycles_per_bin_update,32
 trigger_engine_1_1,bench_load_begin_ns,1224.3
