@@ -335,8 +335,9 @@ metal-only changes after the hand-off.
 
 Release 1.2 is a full-layer re-spin with the function of release 1.1,
 built from the sources, so the chip team integrates it in the place of
-release 1.1. The figures of this section come from its record run
-R021.
+release 1.1. Release 1.2 is commit ``5a32ef7``, and the figures of this
+section come from its record run R021, which its release run R022
+repeated byte for byte.
 
 The pins, their order and the outline equal release 1.1's, which a
 comparison of the two abstracts confirms (``make compare_lef``). The

@@ -738,9 +738,9 @@ gave SIGNOFF PASS, and every own check passed but the mask-alone power,
 which ``signoff/pending`` lists, so the block is not signed off for it.
 Release 1.1 (section 9) is commit ``82d20b3``, and its release run R018
 gave SIGNOFF PASS for both releases with the same exception. Release 1.2
-(section 10) builds the same function from the sources; its record run
-R021 gave SIGNOFF PASS, with the mask-alone power and its idle share
-against release 1.1 open.
+(section 10) is commit ``5a32ef7``, which builds the same function from
+the sources; its release run R022 gave SIGNOFF PASS, with the mask-alone
+power and the idle share against release 1.1 open.
 
 9 Release 1.1
 =============

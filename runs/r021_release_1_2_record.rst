@@ -52,7 +52,28 @@ that release 1.2 removed were part of full load, not of idle. The share
 of 12.8% is listed as open in ``tb/pending``; the locked limit of 15% is
 met.
 
-3 Figures
+3 Worst paths
+=============
+
+The worst setup path at SS is inside a bound evaluator of the mask
+array, as in release 1.0. The worst hold path at FF ends on a histogram
+memory's write address; that memory's gates rose one level but are still
+clocked 3.7 to 4.8 ps after the mean register, since the macro gate's own
+delay is larger than a level of the tree. The worst hold path at SS is a
+scan link between two point gates of the array::
+
+   setup/func/SS 0.042421 ns, u_mask.u_array.g_point[2].g_bound[1].u_evaluator.segment_6[0]$_DFFE_PP_/QN
+                 to u_mask.u_array.g_point[2].g_bound[1].u_evaluator.compare_7$_DFFE_PP_/D
+   hold/func/FF  0.00112 ns, u_jitter.g_lane[2].u_lane.bin_write[2]$_DFFE_PP_/QN
+                 to u_jitter.g_lane[2].u_lane.u_counts.u_macro/waddr_in[2]
+   hold/func/SS  0.01561 ns, u_mask.u_array.g_point[10].g_bound[1].u_evaluator.decided_6$_DFF_P_/QN
+                 to u_mask.u_array.g_point[9].g_bound[1].u_evaluator.fraction_6[3]$_DFFE_PP_/SI
+
+In release 1.1 the worst setup path was a release 1.0 path whose launch
+clock the change had moved, and hold at FF had 8.7 ps, the margin that
+the flow then kept.
+
+4 Figures
 =========
 
 The table compares the run with release 1.1 (run R017) and with the

@@ -39,6 +39,7 @@ run that decided something has a record beside this table.
    R019  variant final, 8 trials   +20.5     0        +3.2      0        0      11,103     r019_release_1_2_trials.rst
    R020  d534407 sign-off, full    +31.4     0        +2.5      0        0      11,103     r020_release_1_2_first.rst
    R021  f0d4336 sign-off, full    +42.4     0        +1.1      0        0      11,103     r021_release_1_2_record.rst
+   R022  5a32ef7 sign-off, full    +42.4     0        +1.1      0        0      11,103     r022_release_1_2.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

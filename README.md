@@ -19,7 +19,7 @@ Three releases stand, each with its commit and release run:
 |---|---|---|---|
 | 1.0 | the block | `15a5a2c` | R016 |
 | 1.1 | hit counters added by a functional change on the routed 1.0 layout | `82d20b3` | R018 |
-| 1.2 | the function of 1.1 from the sources, a full-layer re-spin with the pins, outline, budgets and latencies of 1.1, and a fraction of its hold buffers and clock skew | named after its release run | record run R021 |
+| 1.2 | the function of 1.1 from the sources, a full-layer re-spin with the pins, outline, budgets and latencies of 1.1, and a fraction of its hold buffers and clock skew | `5a32ef7` | R022 |
 
 ![Routed layout of release 1.2](doc/images/trigger_engine_1_2.png)
 
@@ -31,7 +31,8 @@ The picture is the routed layout of release 1.2 from run R021, drawn by
 The table gives each target of the specification against the measured
 figure of each release. Release 1.0 figures come from its release run
 R016, release 1.1 figures from run R017, which its release run R018
-repeated, and release 1.2 figures from its record run R021 on a clean
+repeated, and release 1.2 figures from its record run R021, which its
+release run R022 repeated byte for byte on commit `5a32ef7` from a clean
 checkout. Power figures are standard cells at TT from the bench's
 activity on each layout.
 
@@ -55,7 +56,7 @@ activity on each layout.
 | Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off |
 | Scan shift through every chain | all 32 chains | 32 of 32 | 32 of 32 | 32 of 32 | own scan shift check |
 | Control outputs after each reset, four states | none unknown | none | none | none | own reset check |
-| Hand-off SDC read alone, slack against the flow | within 1 ps | within 0.05 ps | within 0.05 ps | within 0.05 ps, since the fix of R021 | own hand-off SDC check |
+| Hand-off SDC read alone, slack against the flow | within 1 ps | within 0.05 ps | within 0.05 ps | within 0.05 ps (R022) | own hand-off SDC check |
 | Boundary timing at the trial top, view against flat | within 5 ps | within 0.6 ps | within 0.6 ps | within 0.3 ps | own trial top check |
 
 ## Targets of release 1.2
@@ -91,10 +92,8 @@ scripted functional change on the routed release 1.0 database, SIGNOFF
 PASS. Release 1.2, the hit counters in the sources, scan chains ordered
 behind the clock tree, macro clocks ahead of their registers where that
 costs no skew, spare cells in the base layout, and the pins of release
-1.1 kept: SIGNOFF PASS in run R021, with every own check passing but
-the two power items below and the hand-off constraints check, which
-R021 found held to a report of the routed stage instead of the saved
-layout, and which passes since that fix.
+1.1 kept: SIGNOFF PASS in runs R021 and R022, with every own check
+passing in R022 but the two power items below.
 
 Open, so no release is **signed off**:
 
