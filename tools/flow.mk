@@ -5,6 +5,7 @@
 
 SYNTHESIS    := gatesyn
 LAYOUT       := laypnr -exit
+TIMING_HOOK  := tools/timing_hook.tcl
 EQUIVALENCE  := eqcheck
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
