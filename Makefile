@@ -85,7 +85,7 @@ check:
 # layout's figures are written to the run table with SIGNOFF_ARGS=--record.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
-OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc compare_lef trial_top_timing \
+OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc compare_lef trial_top_timing flat_timing \
                 clock_gating hold_buffers scan_sim reset_sim power
 
 signoff:
@@ -567,13 +567,13 @@ test_trial_top: $(HANDOFF)/$(DESIGN).lef $(TRIAL_INPUTS)
 # One timing session from the corner, the result folder and the engine,
 # which is the hand-off netlist with that corner's parasitics or the
 # corner's timing view
-TRIAL_TIMING  := flow/trial_top_timing.tcl flow/trial_top.sdc scripts/trial_top_timing.py
+TRIAL_TIMING  := flow/trial_top_timing.tcl flow/corner_libraries.tcl flow/trial_top_func.sdc scripts/trial_top_timing.py
 TRIAL_VIEWS   := $(HANDOFF)/$(DESIGN).v $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib \
                    $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
 trial_timing = THREADS=$(TRIAL_THREADS) FLOW_CORNER=$(1) FLOW_OUT=$(2) FLOW_ENGINE=$(3) \
   FLOW_ENGINE_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef FLOW_NETLIST=$(TRIAL)/trial_top_routed.v \
-  FLOW_SPEF=$(TRIAL)/trial_top.spef FLOW_SDC=flow/trial_top.sdc $(LAYOUT) flow/trial_top_timing.tcl
+  FLOW_SPEF=$(TRIAL)/trial_top.spef FLOW_SDC=flow/trial_top_func.sdc $(LAYOUT) flow/trial_top_timing.tcl
 
 # Worst setup and hold slack of each boundary group at SS and FF, flat and
 # with the views in place of the netlist
@@ -597,6 +597,52 @@ test_trial_top_timing: trial_top $(TRIAL_TIMING) $(TRIAL_VIEWS)
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL trial_top_timing' $(LOGS)/test_trial_top_timing.log; then \
 	  echo "the boundary timing passed a view of the wrong corner"; exit 1; fi
 	@echo "PASS test_trial_top_timing: the comparison fails on the fast view at SS"
+
+# ------------------------------------------------------------------------------
+# Every engine endpoint in flat timing at the trial top
+# ------------------------------------------------------------------------------
+
+.PHONY: flat_timing test_flat_timing
+
+# Each session times one view (flat at the trial top, or the block alone
+# on the same netlist and parasitics) in one mode at one corner
+FLAT          := $(BUILD)/flat_timing
+FLAT_BAD      := $(BUILD)/flat_timing_bad
+FLAT_INPUTS   := flow/flat_timing.tcl flow/corner_libraries.tcl flow/endpoint_class.tcl flow/trial_top_func.sdc flow/trial_top_shift.sdc \
+                 scripts/flat_timing.py $(TIMING_HOOK)
+FLAT_SESSIONS := $(foreach view,flat alone,$(foreach mode,func shift,$(foreach corner,slow fast,$(view)_$(mode)_$(corner))))
+
+# View, mode, corner, constraints and result folder of one session
+flat_session = THREADS=2 FLOW_TIMING_HOOK=$(TIMING_HOOK) FLOW_VIEW=$(1) FLOW_MODE=$(2) FLOW_CORNER=$(3) FLOW_SDC=$(4) FLOW_OUT=$(5) \
+  FLOW_ENGINE=$(HANDOFF)/$(DESIGN).v FLOW_ENGINE_SPEF=$(HANDOFF)/$(DESIGN)_$(3).spef \
+  FLOW_NETLIST=$(TRIAL)/trial_top_routed.v FLOW_SPEF=$(TRIAL)/trial_top.spef $(LAYOUT) flow/flat_timing.tcl
+
+flat_timing: trial_top $(FLAT_INPUTS) $(TRIAL_VIEWS)
+	@mkdir -p $(FLAT)/flat $(FLAT)/alone
+	$(MAKE) -j$(THREADS) $(addprefix flat_session_,$(FLAT_SESSIONS))
+	python3 scripts/flat_timing.py --flat $(FLAT)/flat --alone $(FLAT)/alone --output $(FLAT)/summary.txt
+
+flat_session_%: view   = $(word 1,$(subst _, ,$*))
+flat_session_%: mode   = $(word 2,$(subst _, ,$*))
+flat_session_%: corner = $(word 3,$(subst _, ,$*))
+flat_session_%: sdc    = $(if $(filter flat,$(view)),flow/trial_top_$(mode).sdc,constraints/$(DESIGN)_$(mode).sdc)
+flat_session_%:
+	$(call timed,flat_timing_$*,$(call flat_session,$(view),$(mode),$(corner),$(sdc),$(FLAT)/$(view)))
+
+# A copy of the trial top's constraints with 30 ps of hold uncertainty in
+# place of 8 must fail at FF and name an engine endpoint
+test_flat_timing: trial_top $(FLAT_INPUTS) $(TRIAL_VIEWS)
+	@mkdir -p $(FLAT_BAD)/flat $(FLAT_BAD)/alone $(LOGS)
+	sed 's/-hold   8 /-hold  30 /' flow/trial_top_func.sdc > $(FLAT_BAD)/trial_top_func.sdc
+	@if cmp -s flow/trial_top_func.sdc $(FLAT_BAD)/trial_top_func.sdc; then echo "the uncertainty was not raised"; exit 1; fi
+	$(call timed,test_flat_timing_flat,$(call flat_session,flat,func,fast,$(FLAT_BAD)/trial_top_func.sdc,$(FLAT_BAD)/flat))
+	$(call timed,test_flat_timing_alone,$(call flat_session,alone,func,fast,constraints/$(DESIGN)_func.sdc,$(FLAT_BAD)/alone))
+	@python3 scripts/flat_timing.py --flat $(FLAT_BAD)/flat --alone $(FLAT_BAD)/alone --sessions func_fast \
+	  > $(LOGS)/test_flat_timing.log 2>&1; \
+	status=$$?; tail -3 $(LOGS)/test_flat_timing.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL flat_timing: [1-9].*first: func fast hold ' $(LOGS)/test_flat_timing.log; then \
+	  echo "the flat check passed a hold uncertainty of 30 ps"; exit 1; fi
+	@echo "PASS test_flat_timing: the check fails on a raised hold uncertainty and names the endpoint"
 
 # ------------------------------------------------------------------------------
 # Functional change on the routed layout

@@ -286,6 +286,10 @@ decks. The project's own scripts cover what it does not measure.
                               and SPEF and with its Liberty view, within 5 ps of
                               each other. This is the project's own flat timing
                               across a hierarchy.
+   ``make flat_timing``       every endpoint inside the block in flat timing at    a copy of the trial top's functional SDC
+                              the trial top, both modes, setup at SS and hold at   with 30 ps of hold uncertainty
+                              SS and FF: no negative slack, and the loss against
+                              the block alone on the same paths reported
    ``make check_handoff_sdc`` each hand-off SDC read alone with the hand-off       a copy of the functional SDC with one port
                               netlist, SPEF and the kit's views, one corner a      misspelt
                               session: no unmatched object, no unconstrained

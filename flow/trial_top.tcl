@@ -191,11 +191,13 @@ foreach name $repeaters {
 # Ports
 # ------------------------------------------------------------------------------
 
-# The clock enters at the top edge above the root. The scan enable meets
-# the engine's pin on the bottom edge, and the SDC holds it low.
+# The clock enters at the top edge above the root. The APB clock and the
+# scan enable meet the engine's pins on the bottom edge.
 place_pin -pin_name clk -layer M5 -location [list $root_x $die_height] -force_to_die_boundary
-lassign [pin_centre [$engine findITerm scan_en]] x y
-place_pin -pin_name scan_en -layer M5 -location [list $x 0] -force_to_die_boundary
+foreach name {apb_pclk scan_en} {
+  lassign [pin_centre [$engine findITerm $name]] x y
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+}
 
 # ------------------------------------------------------------------------------
 # Route

@@ -16,18 +16,7 @@ file delete $output/$corner.txt
 # Libraries
 # ------------------------------------------------------------------------------
 
-set lib_dir $platform/lib/NLDM
-foreach flavour {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${code}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
-}
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
 
 # ------------------------------------------------------------------------------
 # Design

@@ -40,6 +40,7 @@ run that decided something has a record beside this table.
    R020  d534407 sign-off, full    +31.4     0        +2.5      0        0      11,103     r020_release_1_2_first.rst
    R021  f0d4336 sign-off, full    +42.4     0        +1.1      0        0      11,103     r021_release_1_2_record.rst
    R022  5a32ef7 sign-off, full    +42.4     0        +1.1      0        0      11,103     r022_release_1_2.rst
+   R023  5a32ef7 flat, trial top   +32.6     0        +3.1      0        0      11,103     r023_flat_release_1_2.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

@@ -35,18 +35,7 @@ proc complaints {text} {
 
 # The kit's libraries of the corner, as the layout reads them
 set code    [dict get {slow SS fast FF} $corner]
-set lib_dir $platform/lib/NLDM
-foreach flavour {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${code}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${code}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${code}_nldm_220123.lib
-}
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_220122.lib.gz
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] .. flow corner_libraries.tcl]
 
 # Cell and macro abstracts, which the layout tool's netlist reader needs
 read_lef $platform/lef/asap7_tech_1x_201209.lef
