@@ -1053,3 +1053,120 @@ netlist, without taps and fill, as the sign-off command counts them.
 
 Relaxed uncertainty, a hold margin taken from the 8 ps, a false or
 multicycle path or a lower gating share are not used to meet them.
+
+11 Release 1.3
+==============
+
+Release 1.3 restores the hold margin of release 1.2 for flat timing at
+the chip level. It is a timing change on the routed release 1.2
+database: hold buffers in free sites and stronger macro clock gates in
+place, with the changed nets routed again. The function, registers,
+pins, pin order, outline, port budgets, latencies and the place of every
+release 1.2 cell stay as they are, and so do the spare cells, tied and
+unused for a later metal-only change.
+
+11.1 Flat timing at the trial top
+---------------------------------
+
+The chip times the four instances flat, with each engine's netlist and
+parasitics under the chip's clock. The trial top of the hand-off checks
+stands in for it. Its root buffer drives the engine's ``clk`` pin from
+the top's clock port, and the APB clock comes from a port of its own.
+Every endpoint inside the engine is timed in the functional and the scan
+shift mode, setup at SS and hold at SS and FF, and again on the block
+alone with the same netlist and parasitics. An endpoint is compared
+where its worst path starts on the same register or macro in both views.
+The check fails on any negative slack in flat timing and names the
+endpoint.
+
+On release 1.2 (run R023) no endpoint has negative slack, and the
+largest loss against the block alone is 0.06 ps. The top's clock reaches
+every register 33 to 37 ps later, and pessimism removal takes the shared
+part back. The root's slew at the engine's first clock buffer (22.7 ps
+at SS) is below that of the port driver in the engine's constraints
+(30.0 ps), and the first buffer absorbs the difference.
+
+11.2 Hold margin
+----------------
+
+The margin at FF and SS in both modes is the worst loss of flat timing
+against the block alone plus 2 ps, and never below 5 ps. With a loss of
+0.06 ps the floor sets it:
+
+   margin = max(0.06 ps + 2 ps, 5 ps) = 5 ps
+
+It is judged by the sign-off command on its own extraction, which reads
+the ends near the margin up to 2.5 ps worse than the layout tool's
+extraction does, and macro pins up to 3.7 ps worse (run R023). The
+change therefore repairs to 8 ps on its own extraction, a guard of 3 ps,
+and strengthens the macro gates first. The table gives release 1.2's
+hold ends at FF below the margin and below the change's target, by the
+class of the pin that ends them. No end at SS is below 8 ps.
+
+.. table:: Hold ends of release 1.2 at FF by class
+
+   ============================================ ===== ===== ===== ===== =====
+   Ends                                         Scan  Macro Data  Other All
+   ============================================ ===== ===== ===== ===== =====
+   below 5 ps, sign-off command (run R022)      43    5     30    0     78
+   below 5 ps, block alone (run R023)           28    2     17    0     47
+   below 8 ps, block alone (change stage)       215   5     162   0     382
+   ============================================ ===== ===== ===== ===== =====
+
+11.3 The change
+---------------
+
+The change is one scripted stage, ``flow/hold_change.tcl``, on the final
+release 1.2 database. It runs in this order:
+
+#. Every macro with a hold end below the target gets its clock gates
+   tried at the next stronger size (ICGx5 to ICGx8DC), in place, where
+   the free sites beside the gate take the wider cell. A stronger gate
+   brings the macro's clock forward for all its pins at once. It is kept
+   only if the macro's worst hold rises, its setup stays above 20 ps and
+   the spread of the core registers' clock arrivals does not grow, since
+   the gate also loads the branch that clocks its lane's registers.
+#. The hold repair buffers the ends below 8 ps at SS and FF, with
+   ``scan_en`` free so that the shift paths are timed, and pads no end
+   that meets the target. Release cells are locked and may not be
+   resized, so the repair adds hold cells alone, and the placer puts them
+   in free sites near their ends.
+#. The nets on new and resized cells lose their wires and are routed
+   again incrementally, and the stage reports its ends by class on
+   extracted wires. A second round follows if any end is still below the
+   target.
+
+The change's sign-off configuration holds the locked limits, a frozen
+table on the release 1.2 DEF (ports, pins, pin order, outline, placement
+and logic, which allows buffers and sizes only) and goals of its own.
+
+11.4 Budget and targets
+-----------------------
+
+The repair of release 1.2 took about one hold cell for each end that it
+padded. The 382 ends below the target then need about 400 cells, and
+release 1.2's 1,093 become about 1,490, within the limit of 1,500 by a
+few cells. A third of the ends are data ends and most of the rest scan
+inputs, which no structural fix of this stage reaches, since the scan
+order and the tree are frozen.
+
+.. table:: Targets of release 1.3
+
+   ============================== ===================== ======================================= ===================
+   Figure                         Release 1.2 (R021)    Release 1.3                             Checked by
+   ============================== ===================== ======================================= ===================
+   hold slack at FF and SS,       +1.1 / +15.6 ps       at least 5 ps                           goal
+   both modes, block alone
+   flat timing at the trial top,  no negative slack     no negative slack                       flat check
+   every endpoint                 (R023)
+   setup slack at SS              +42.4 ps              at least +20 ps                         goal
+   hold-buffer cells              1,093                 at most 1,500                           hold-buffer check
+   core clock skew at SS          23.8 ps               at most 25 ps                           goal
+   release cells moved, removed                         none                                    goal, frozen check
+   pins and outline               equal to 1.1's        equal to release 1.2's                  LEF comparison
+   standard-cell power at TT      18.59, 2.37, 11.94 mW reported against release 1.2,           power check
+                                                        locked shares in force
+   ============================== ===================== ======================================= ===================
+
+Relaxed uncertainty, a hold margin taken from the locked 8 ps, a false
+or multicycle path or setup margin given away are not used to meet them.

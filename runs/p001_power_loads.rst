@@ -44,14 +44,15 @@ all-zero bank while still counting its updates.
    total        19.70 2.47  12.97
    ============ ===== ===== ==========
 
-Idle now passes at 12.5%. Mask alone stays at 65.9%: the front end and
-mask array, which mask alone needs as much as full load does, are 55% of
-full load's standard-cell power before their share of the clock tree,
-so savings that act on both loads alike cannot bring the ratio to 55%.
-A further attempt has to save power that full load spends and mask
-alone does not, or make the shared units cheaper at 2 Gb/s than at
-4 Gb/s. The macros (estimates from their single library view) add 35.2,
-15.5 and 4.0 mW to the three loads and are not part of the target.
+Idle now passes at 12.5%, and mask alone stays at 65.9%. The front end
+and mask array, which mask alone needs nearly as much as full load does,
+are 55% of full load's standard-cell power before their share of the
+clock tree. A saving of X mW in both loads alike lowers the ratio to
+(12.97 - X)/(19.70 - X), which reaches 55% at X = 4.7 mW, and a saving
+in mask alone only would need 2.1 mW. A saving at full load alone raises
+the ratio. Section P013 gives the rule with the idle limit. The macros
+(estimates from their single library view) add 35.2, 15.5 and 4.0 mW to
+the three loads and are not part of the target.
 
 A third attempt (P005) gave each mask point a clock gate per pipeline
 stage, enabled only while that stage holds a word that still needs the
@@ -62,12 +63,15 @@ to 62.8% (11.35 of 18.07 mW), but idle rose to 15.5%, because the point
 gates sit on the free-running clock, and setup slack at SS fell to
 +2.3 ps. The variant was not kept.
 
-The stimulus explains why data gating cannot reach 55%: its edges scale
-with the unit interval, so 14.8% of the points fall inside the eye band
-at both 2 and 4 Gb/s, and only the crossing count halves (1.90 against
-0.95 a word). The logic that mask alone runs is about 80% of the logic
-that full load runs, and the target stays open with its best landed
-figure of 65.9%, and 65.8% on R008's layout (P006).
+The stimulus explains why data gating in the mask array saves alike in
+both loads. Its edges scale with the unit interval, so 14.8% of the
+points fall inside the eye band at both 2 and 4 Gb/s, and only the
+crossing count halves (1.90 against 0.95 a word). Such a saving lowers
+the ratio slowly, because each milliwatt saved in both loads takes only
+0.45 mW off mask alone's excess over 55% of full load. The logic that
+mask alone runs is about 80% of the logic that full load runs, and the
+target stays open with its best landed figure of 65.9%, and 65.8% on
+R008's layout (P006).
 
 On the layout of run R010 (commit ``1b5da0e``, P007) the three loads
 give 19.00 mW, 2.24 mW (11.8%) and 12.41 mW (65.3%). The change leaves
@@ -246,3 +250,88 @@ the difference lies in the clock tree (3.41 against 3.15 mW at full
 load), which the tree builder laid out differently from a slightly
 different netlist. The mask-alone target stays missed, and the best
 landed figure is that of R015.
+
+P013: Release 1.2 and the saving that the target needs
+======================================================
+
+On the routed layout of release 1.2 (power run P013, ``make power`` in
+run R021, repeated with the same figures in release run R022) the three
+loads give 18.588 mW, 2.370 mW (12.8%) and 11.941 mW (64.2%).
+
+A saving of a mW at full load and b mW in mask alone brings mask alone
+to 55% once b - 0.55a reaches 11.941 - 0.55 x 18.588 = 1.72 mW. Saved in
+mask alone only, that is 1.72 mW, 14% of mask alone. Saved alike in both
+loads, each milliwatt counts 0.45, so 3.82 mW is needed, and
+(11.941 - 3.82)/(18.588 - 3.82) is 55%. A saving at full load alone
+raises the ratio.
+
+The idle limit bounds the saving at full load. With c mW saved in idle,
+idle stays within 15% while 0.15a - c is at most
+0.15 x 18.588 - 2.370 = 0.42 mW, so a saving that leaves idle unchanged
+can take at most 2.79 mW from full load. The 3.82 mW saved alike in both
+loads would raise idle to 16.0% unless idle also fell by at least
+0.15 mW. Release 1.2's own target, an idle share no higher than release
+1.1's 12.5%, is already missed and is tighter still.
+
+The table gives the standard-cell power of P013 by register group and
+clock branch, split as in P008, in mW. The eleven groups below 0.45 mW
+in both loads are taken together. The difference is full load less mask
+alone, and the last column, mask alone less 0.55 times full load, is
+what removing a group from both loads would give toward the 1.72 mW.
+That column sums to 1.72 mW.
+
+.. table:: Standard-cell power by group, P013 (run R021), mW
+
+   ========================== ===== ====== ========== ===== ===============
+   Group                      Full  Mask   Difference Idle  Mask less
+                              load  alone                   0.55 full
+   ========================== ===== ====== ========== ===== ===============
+   input and point pipeline   1.41  1.35   0.06       0.02  0.58
+   interpolator               1.64  1.58   0.06       0.02  0.68
+   crossing detection         1.06  0.78   0.28       0.05  0.20
+   crossing dividers          0.68  0.31   0.37       0.01  -0.06
+   clock recovery             2.10  1.49   0.60       0.20  0.34
+   phase distribution         0.82  0.79   0.02       0.02  0.34
+   bound evaluators           1.49  1.50   -0.01      0.03  0.68
+   histogram, record control  0.76  0.14   0.62       0.11  -0.27
+   spectrum                   2.66  0.02   2.64       0.10  -1.45
+   clock, data gate           0.46  0.46   0.00       0.00  0.21
+   clock, recovery gate       0.84  0.74   0.10       0.00  0.27
+   clock, array gate          1.48  1.46   0.01       0.00  0.65
+   clock, spectrum gate       1.16  0.00   1.16       0.59  -0.64
+   clock, free-running        1.01  0.93   0.08       0.91  0.37
+   eleven other groups        1.02  0.37   0.65       0.32  -0.19
+   total                      18.59 11.94  6.65       2.37  1.72
+   leakage, in the rows above 0.10  0.11   -0.01      0.12  0.05
+   ========================== ===== ====== ========== ===== ===============
+
+Mask alone spends 8.08 mW (8.30 mW at full load) in seven groups that it
+needs nearly as much as full load does. These are the input and point
+pipeline, the interpolator, the phase distribution, the bound evaluators
+and the data, array and free-running branches of the tree. They hold
+3.52 mW of the last column, so a saving alike in both loads has to come
+mainly from them and take about half of their power. The crossing path
+(detection, dividers, clock recovery and the recovery branch) draws 71%
+of its full-load power in mask alone, so a saving there that falls in
+that proportion gives only 0.16 mW for each milliwatt that it takes from
+full load. The spectrum, the histogram and their branches draw 4.96 mW
+at full load and 0.16 mW in mask alone, and a saving there raises the
+ratio.
+
+The clock branches are mostly buffers. The array branch holds 1.13 mW
+of buffers and 0.34 mW of point gates in both loads, the recovery branch
+0.43 mW of buffers and 0.41 mW of gates (0.30 mW in mask alone), and the
+free-running part 0.83 mW of buffers in every load. Idle lies mostly in
+the free-running part (0.91 mW) and the spectrum branch (0.59 mW), so a
+saving in the free-running buffers counts toward both limits.
+
+The sign-off power report of release 1.2, which takes full load only,
+gives 1.26 mW of leakage, and ``make power`` gives 1.26, 1.28 and
+1.27 mW in the three loads. The nine macros leak 1.16 mW of it
+(0.129 mW each in every load), which lies outside the targets. The
+standard cells leak 0.10 mW at full load, 0.11 mW in mask alone and
+0.12 mW in idle. Removing all of it would bring mask alone only to
+64.0%, a gain of 0.05 mW toward the 1.72 mW.
+
+No further power attempt was made for release 1.2, and the target
+stays open in ``tb/pending``.
