@@ -79,10 +79,11 @@ ci: checks check_floorplan test_check_floorplan test_compare_lef test_hold_buffe
 check:
 	scripts/run_checks.sh
 
-# Sign-off: the layout to GDS and the hand-off views, the sign-off command,
-# then the project's own checks on the final netlist. The own checks run
-# even when the command fails, so that every miss is reported. A new
-# layout's figures are written to the run table with SIGNOFF_ARGS=--record.
+# Sign-off: release 1.2's layout to GDS and the hand-off views, the change
+# of release 1.3 on it, and for each the sign-off command and the project's
+# own checks on the final netlist. The own checks run even when the command
+# fails, so that every miss is reported. A new layout's figures are written
+# to the run table with SIGNOFF_ARGS=--record.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc compare_lef trial_top_timing flat_timing \
@@ -90,9 +91,12 @@ OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc compare_lef tria
 
 signoff:
 	$(MAKE) all handoff
+	$(MAKE) hold_change
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(DESIGN)_1_3.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1_3 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k hold_change_checks || status=1; \
 	exit $$status
 
 clean:
@@ -218,12 +222,6 @@ $(REPORTS)/6_1_final.floorplan.txt: $(FINAL) $(MACROS) scripts/check_floorplan.p
 $(FINAL_GDS): $(BUILD)/hash/gds.sha256
 	$(call timed,gds,klayout -zz -r scripts/merge_gds.py -rd design=$(FINAL_DEF) -rd output=$@ \
 	  -rd platform=$(PLATFORM_DIR))
-
-# The README's picture, reduced in size and colours
-README_IMAGE := doc/images/$(DESIGN)_1_2.png
-
-readme_picture: $(LAYOUT_IMAGE)
-	convert $< -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
 
 $(LAYOUT_IMAGE): $(BUILD)/hash/image.sha256
 	$(call timed,layout_picture,QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ \
@@ -391,6 +389,7 @@ CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                     $(PLATFORM_DIR)/lef/$(macro).lef)
 POWER_LOADS    := workload idle mask_alone
 POWER_DIR      := $(VERIFY_BUILD)/power
+POWER_RELEASE  ?= 1.1
 SCAN_DIR       := $(VERIFY_BUILD)/scan
 RESET_DIR      := $(VERIFY_BUILD)/reset
 
@@ -428,7 +427,7 @@ $(POWER_DIR)/%.instances.json: $(POWER_DIR)/%.pins.saif flow/power.tcl
 
 power: $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).instances.json) scripts/power_report.py
 	python3 scripts/power_report.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
-	  --folder $(POWER_DIR) --output $(POWER_DIR)/power.txt
+	  --folder $(POWER_DIR) --output $(POWER_DIR)/power.txt --release $(POWER_RELEASE)
 
 # Without its activity file the power run must fail
 test_power:
@@ -673,7 +672,7 @@ INPUTS_eco_source  := $(ECO_PATCH) $(RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/m
 INPUTS_eco_synth   := $(ECO_SOURCE)/patched $(SDC_FUNC) tools/synth.tcl
 INPUTS_eco_changes := $(SYNTH) $(ECO_SYNTH) $(FINAL) $(ECO_REGISTERS) scripts/eco_patch.py scripts/netlist.py
 INPUTS_eco_route   := $(FINAL) $(ECO_CHANGES) $(REPORTS)/scan_chains.txt $(SDC_FUNC) $(SETTINGS) \
-                      flow/functional_eco.tcl flow/clock_nets.tcl flow/misses.tcl flow/pin_strips.tcl \
+                      flow/functional_eco.tcl flow/release_cells.tcl flow/clock_nets.tcl flow/misses.tcl flow/pin_strips.tcl \
                       flow/eco_reports.tcl flow/stage_reports.tcl
 
 change_sources: $(ECO_SOURCE)/patched
@@ -737,21 +736,67 @@ change_checks: change_handoff
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Release 1.3: hold margin on the routed release 1.2 layout
+# ------------------------------------------------------------------------------
+
+.PHONY: hold_change hold_change_checks
+
+# The change adds hold buffers and strengthens macro clock gates on the
+# release 1.2 database, which make builds as released. Its sign-off
+# configuration is signoff/$(DESIGN)_1_3.toml.
+HOLD_BUILD := $(BUILD)/hold_change
+HOLD_ROUTE := $(HOLD_BUILD)/route/5_3_eco.odb
+HOLD_MAKE  := $(MAKE) BUILD=$(HOLD_BUILD) -o $(HOLD_ROUTE) -o $(HOLD_BUILD)/floorplan/2_2_macros.odb
+
+INPUTS_hold_change := $(FINAL) $(SDC_FUNC) $(SETTINGS) flow/hold_change.tcl flow/release_cells.tcl flow/endpoint_class.tcl flow/misses.tcl \
+                      flow/pin_strips.tcl flow/stage_reports.tcl $(TIMING_HOOK)
+
+$(HOLD_ROUTE): $(BUILD)/hash/hold_change.sha256
+	@mkdir -p $(@D) $(HOLD_BUILD)/reports
+	$(call timed,hold_change,FLOW_IN=$(FINAL) FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(HOLD_BUILD)/reports \
+	  FLOW_TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT) flow/hold_change.tcl)
+
+# Fill, GDS, picture and hand-off views come from the release stages run
+# on the changed layout, which keeps the release floorplan and scan chains
+hold_change: $(HOLD_ROUTE) $(MACROS)
+	@mkdir -p $(HOLD_BUILD)/floorplan $(HOLD_BUILD)/reports
+	cp $(MACROS) $(MACROS:.odb=.def) $(HOLD_BUILD)/floorplan/
+	cp $(REPORTS)/scan_chains.txt $(HOLD_BUILD)/reports/
+	$(HOLD_MAKE) final gds layout_picture handoff
+
+# The README's picture of release 1.3, reduced in size and colours
+README_IMAGE := doc/images/$(DESIGN)_1_3.png
+
+readme_picture: hold_change
+	convert $(HOLD_BUILD)/$(DESIGN).png -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
+
+# The own checks of the changed layout. Its pins and outline must equal
+# release 1.2's, and its power is reported against release 1.2.
+hold_change_checks: hold_change
+	@status=0; \
+	python3 scripts/compare_lef.py --reference $(HANDOFF)/$(DESIGN).lef \
+	  --changed $(HOLD_BUILD)/handoff/$(DESIGN).lef || status=1; \
+	$(HOLD_MAKE) -k check_handoff check_handoff_sdc trial_top_timing flat_timing clock_gating hold_buffers \
+	  scan_sim reset_sim power POWER_RELEASE=1.2 || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Earlier releases
 # ------------------------------------------------------------------------------
 
 .PHONY: release
 
-# make release RELEASE=1.1 checks out the release commit in a work tree under
+# make release RELEASE=1.2 checks out the release commit in a work tree under
 # the build folder and runs its own make there, the sign-off by default
 RELEASE_COMMIT_1.0 := 15a5a2cdcff7fbda602d3feccfe87049309d9fad
 RELEASE_COMMIT_1.1 := 82d20b30aa9703dc1304f8807760acb4ef36c108
+RELEASE_COMMIT_1.2 := 5a32ef78c497744e00fea799807e86c38db6eb8c
 RELEASE            ?=
 RELEASE_GOALS      ?= signoff
 RELEASE_TREE       := $(BUILD)/releases/$(RELEASE)
 
 release:
-	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then echo "name a release: make release RELEASE=1.0 or 1.1"; exit 1; fi
+	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then echo "name a release: make release RELEASE=1.0, 1.1 or 1.2"; exit 1; fi
 	rm -rf $(RELEASE_TREE)
 	git worktree prune
 	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))

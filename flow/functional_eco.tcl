@@ -19,19 +19,15 @@ set prefix $::env(FLOW_REPORTS)/[file rootname [file tail $::env(FLOW_OUT)]]
 
 remove_fillers
 
-set release [dict create]
-set spares  {}
+source [file join [file dirname [info script]] release_cells.tcl]
+record_release
+set spares {}
 foreach inst [$block getInsts] {
-  dict set release [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst isDoNotTouch]]
   if {[string match spare_* [$inst getName]]} {
     lappend spares $inst
   }
 }
 puts "release cells without fill: [dict size $release], of them spare cells: [llength $spares]"
-set release_nets [dict create]
-foreach net [$block getNets] {
-  dict set release_nets [$net getName] 1
-}
 
 proc master {name} {
   set found [odb::dbDatabase_findMaster [ord::get_db] $name]
@@ -508,21 +504,6 @@ close $report
 # Legal places
 # ------------------------------------------------------------------------------
 
-# Release cells are locked, taps and macros too, so only new cells move
-proc lock_release {lock} {
-  global block release
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $release $name]} {
-      continue
-    }
-    set status [lindex [dict get $release $name] 2]
-    if {$status in {PLACED FIRM}} {
-      $inst setPlacementStatus [expr {$lock ? "LOCKED" : $status}]
-    }
-  }
-}
-
 # The new cells are packed around the register file, where the release
 # is already dense, so each keeps a site free on both sides to leave the
 # router room
@@ -536,26 +517,6 @@ check_placement
 # ------------------------------------------------------------------------------
 # Repair and routing
 # ------------------------------------------------------------------------------
-
-# Release cells are not resized or removed by the repair; it may add
-# buffers on any net. Released, each cell gets its own flag back, so that
-# the spare cells stay dont_touch.
-proc hold_release {flag {nets 0}} {
-  global block release release_nets
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $release $name]} {
-      $inst setDoNotTouch [expr {$flag || [lindex [dict get $release $name] 3]}]
-    }
-  }
-  if {$nets} {
-    foreach net [$block getNets] {
-      if {[dict exists $release_nets [$net getName]] && ![$net isSpecial]} {
-        $net setDoNotTouch $flag
-      }
-    }
-  }
-}
 
 proc route_changed {nets} {
   foreach net $nets {
@@ -675,24 +636,8 @@ lock_release 0
 # Size of the change
 # ------------------------------------------------------------------------------
 
-set counts [dict create added 0 hold_buffers 0 spares [llength $spares] moved 0 resized 0]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $release $name]} {
-    dict incr counts added
-    if {[string match HB* [[$inst getMaster] getName]]} {
-      dict incr counts hold_buffers
-    }
-    continue
-  }
-  lassign [dict get $release $name] cell location
-  if {$location ne [$inst getLocation]} {
-    dict incr counts moved
-  }
-  if {$cell ne [[$inst getMaster] getName]} {
-    dict incr counts resized
-  }
-}
+set counts [change_counts]
+dict set counts spares [llength $spares]
 set report [open $prefix.change.txt w]
 puts $report [format "%-26s %6d" "cells added" [dict get $counts added]]
 puts $report [format "%-26s %6d" "  of them hold buffers" [dict get $counts hold_buffers]]

@@ -20,10 +20,13 @@ from netlist import FLOPS, GATES, INVERTERS, PHYSICAL, REPEATERS, Netlist, plain
 FULL_LOAD = "workload"
 LIMITS    = {"idle": 0.15, "mask_alone": 0.55}
 
-# Release 1.1 (run R017): full load in W, and the shares that a later
-# release must not exceed
-RELEASE_FULL   = 18.83e-3
-RELEASE_SHARES = {"idle": 0.125, "mask_alone": 0.650}
+# Earlier releases: full load in W and the shares, from run R017 for
+# release 1.1 and R021 for release 1.2. Release 1.2 had to stay below
+# release 1.1; release 1.3 is only reported against release 1.2.
+RELEASES = {
+    "1.1": {"full": 18.83e-3,  "idle": 0.125, "mask_alone": 0.650, "bound": True},
+    "1.2": {"full": 18.588e-3, "idle": 0.128, "mask_alone": 0.642, "bound": False},
+}
 UNITS     = ["u_front", "u_mask", "u_trigger", "u_hits", "u_jitter", "u_regs", "u_apb"]
 GROUPS    = UNITS + ["clock tree", "top"]
 CLOCKS    = ["clk", "apb_pclk"]
@@ -289,6 +292,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.1",
+                        help="earlier release to compare with")
     arguments = parser.parse_args()
 
     loads = [FULL_LOAD] + list(LIMITS)
@@ -354,16 +359,23 @@ def main():
         lines.append(f"{verdict} power_{load}: {1e3 * cells[load]:.3f} mW, {100 * share:.1f}% of full load "
                      f"({1e3 * cells[FULL_LOAD]:.3f} mW), limit {100 * limit:.0f}%")
 
-    # Against release 1.1, at the precision of its figures
+    # Against an earlier release, at the precision of its figures
+    release = RELEASES[arguments.release]
     full = round(1e3 * cells[FULL_LOAD], 2)
-    verdict = "PASS" if full < 1e3 * RELEASE_FULL else "FAIL"
+    verdict = "PASS" if full < 1e3 * release["full"] else "FAIL"
+    if not release["bound"]:
+        verdict = "NOTE"
     failed = failed or verdict == "FAIL"
-    lines.append(f"{verdict} power_release_full: {full:.2f} mW at full load, release 1.1 {1e3 * RELEASE_FULL:.2f} mW")
-    for load, reference in RELEASE_SHARES.items():
+    lines.append(f"{verdict} power_release_full: {full:.2f} mW at full load, "
+                 f"release {arguments.release} {1e3 * release['full']:.2f} mW")
+    for load in LIMITS:
         share = round(100 * cells[load] / cells[FULL_LOAD], 1)
-        verdict = "PASS" if share <= 100 * reference else "FAIL"
+        verdict = "PASS" if share <= 100 * release[load] else "FAIL"
+        if not release["bound"]:
+            verdict = "NOTE"
         failed = failed or verdict == "FAIL"
-        lines.append(f"{verdict} power_release_{load}: {share:.1f}% of full load, release 1.1 {100 * reference:.1f}%")
+        lines.append(f"{verdict} power_release_{load}: {share:.1f}% of full load, "
+                     f"release {arguments.release} {100 * release[load]:.1f}%")
 
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
