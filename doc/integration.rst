@@ -260,7 +260,9 @@ record. Release 1.0 gave 18.68 mW, 12.1% and 64.8% (run R015).
 9 Hand-off views
 ================
 
-``make handoff`` builds every view from a clean checkout. The table
+``make handoff`` builds every view of release 1.2 under
+``build/handoff`` from a clean checkout, and ``make hold_change`` the
+views of release 1.3 under ``build/hold_change/handoff``. The table
 lists them.
 
 .. table:: Hand-off views
@@ -375,8 +377,60 @@ in release 1.1, because the repair no longer pads input paths that meet
 hold with some picoseconds to spare; the capture block in the notch of
 the trial top still meets it by 100.6 ps at SS and 41.9 ps at FF. Inside
 the block, hold is held to 3 ps on extracted wires, where release 1.1
-kept about 10 ps, and the block's sign-off reads +1.1 ps at FF. A flat
-timing run at the chip level can read a block's hold a few picoseconds
-worse than the block alone, and may then show internal hold misses of
-that size.
+kept about 10 ps, and the block's sign-off reads +1.1 ps at FF. Flat
+timing of every endpoint at the trial top reads release 1.2 as the
+block alone does (run R023, section 13), and release 1.3 restores a
+margin of 5 ps.
 
+
+13 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with its hold margin restored by a timing
+change on the routed release 1.2 database, so the chip team integrates
+it in the place of release 1.2. Its figures come from record run R025
+on commit ``3a964ae``.
+
+Every endpoint inside the engine was timed flat at the trial top, with
+the engine's hand-off netlist and parasitics under the top's clock, in
+both modes, setup at SS and hold at SS and FF. No endpoint of release
+1.2 or 1.3 has negative slack, and no endpoint reads more than 0.06 ps
+worse than in the block alone (runs R023 and R025). The top's clock
+reaches every register 33 to 37 ps later, and the pessimism removal of
+the shared clock path takes it back. Two readings can still differ at
+the chip level:
+
+* A timer that takes the inputs of a gate carrying one signal as
+  switching together reads early edges faster. The layout tool's timer
+  does so by default and read up to 14 ps less hold on some paths of
+  the flat view than of the block alone. The block's sign-off and the
+  flat check time inputs one by one, and the chip's timing should too.
+* The hand-off SPEF is the layout tool's extraction. The block's
+  sign-off extracts anew and reads the ends near the margin up to 2.5 ps
+  worse (3.7 ps at SRAM pins). A chip that re-extracts the block may so
+  read up to that much less hold than the hand-off SPEF gives.
+
+The block keeps 5 ps of hold at FF and SS in its own sign-off, which
+covers both. The pins, pin order and outline equal release 1.2's
+(``make compare_lef``), and the port budgets, clocks, reset and scan
+ports, registers, scan chains and latencies are unchanged. The spare
+cells stay in place, tied and unused. The table lists what changes.
+
+.. table:: What release 1.3 changes for the chip
+
+   ============================== ==================================================================
+   Item                           Release 1.3 against release 1.2
+   ============================== ==================================================================
+   Cells                          62,327 placed against 61,931: 396 hold buffers added (1,489 in
+                                  all, against 1,093), two macro clock gates made ICGx8DC in place;
+                                  no cell moved or removed, spare cells unchanged
+   Internal timing                hold at FF +5.7 ps against +1.1 ps and at SS +19.1 ps against
+                                  +15.6 ps, setup at SS +38.1 ps against +42.4 ps, core clock skew
+                                  24.0 ps against 23.8 ps
+   Liberty view                   APB data and address inputs need up to 27 ps less hold and up to
+                                  32 ps more setup at the pin at SS (14 and 16 ps at FF), against
+                                  their 4.0 ns budget; ``trg_out`` from ``clk`` 0.9 ps later at SS;
+                                  the sample and controller pins change by under 0.1 ps
+   Power, full / idle / mask      18.60 / 2.37 / 11.95 mW against 18.59 / 2.37 / 11.94 mW
+   alone (standard cells, TT)
+   ============================== ==================================================================

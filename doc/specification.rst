@@ -1133,8 +1133,8 @@ release 1.2 database. It runs in this order:
    in free sites near their ends.
 #. The nets on new and resized cells lose their wires and are routed
    again incrementally, and the stage reports its ends by class on
-   extracted wires. A second round follows if any end is still below the
-   target.
+   extracted wires. Further rounds follow while any end is still below
+   the target, three rounds in all at most.
 
 The change's sign-off configuration holds the locked limits, a frozen
 table on the release 1.2 DEF (ports, pins, pin order, outline, placement

@@ -517,3 +517,24 @@ the equivalence check and the sign-off command's extraction, which found
 their first names clashing (run R019). The hold-buffer check and the
 pin comparison are new own checks with bad inputs of their own.
 
+
+7 Release 1.3
+=============
+
+Release 1.3 keeps the sources, the bench and the cases of release 1.2,
+so the bench, mutant, coverage and equivalence checks judge the same
+function. The change of release 1.3 adds buffers and resizes two clock
+gates, which the sign-off command's frozen check holds to buffers and
+sizes on the release 1.2 placement, and its equivalence check proves the
+changed netlist against release 1.2's synthesis.
+
+The flat check is new with this release. It was run on release 1.2
+before any change (run R023) and fails on a bad input
+(``make test_flat_timing``, section 3). It compares each endpoint only
+where the worst path starts on the same register or macro in both views,
+since the sample registers of the trial top drive ports that the block
+alone leaves unconstrained. It judges the layout tool's extraction, the
+one that the hand-off SPEF carries, and not the sign-off command's. The
+functional change stage was not run again after its release-cell
+procedures moved into a shared file, since no functional change is
+pending.

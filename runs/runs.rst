@@ -41,6 +41,8 @@ run that decided something has a record beside this table.
    R021  f0d4336 sign-off, full    +42.4     0        +1.1      0        0      11,103     r021_release_1_2_record.rst
    R022  5a32ef7 sign-off, full    +42.4     0        +1.1      0        0      11,103     r022_release_1_2.rst
    R023  5a32ef7 flat, trial top   +32.6     0        +3.1      0        0      11,103     r023_flat_release_1_2.rst
+   R024  variant change, sign-off  +38.1     0        +5.7      0        0      11,103     r024_release_1_3_trials.rst
+   R025  3a964ae sign-off, both    +38.1     0        +5.7      0        0      11,103     r025_release_1_3_record.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
@@ -67,4 +69,5 @@ activity over each load's window, standard cells only.
    P011  dfe032f routed, R015       18.68     12.1%    64.8%        p001_power_loads.rst
    P012  d534407 routed, R020       18.66     12.9%    64.7%        r020_release_1_2_first.rst
    P013  f0d4336 routed, R021       18.59     12.8%    64.2%        r021_release_1_2_record.rst
+   P014  3a964ae routed, R025       18.60     12.8%    64.2%        r025_release_1_3_record.rst
    ===== ======= ================== ========= ======== ============ ========================

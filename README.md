@@ -9,21 +9,22 @@ each mask condition. In parallel it times up to four threshold crossings
 a cycle, recovers the data clock with a second-order loop, builds a TIE
 histogram per crossing lane and splits periodic from random jitter with
 64 Goertzel bins. Control is APB3 on its own 125 MHz clock. The block is
-closed flat on ASAP7 with about 58,600 cells after synthesis (62,000
+closed flat on ASAP7 with about 58,600 cells after synthesis (62,300
 placed) and nine SRAM macros in an L-shaped outline whose notch holds
 the channel's ADC capture block.
 
-Three releases stand, each with its commit and release run:
+Four releases stand, each with its commit and release run:
 
 | Release | Content | Commit | Release run |
 |---|---|---|---|
 | 1.0 | the block | `15a5a2c` | R016 |
 | 1.1 | hit counters added by a functional change on the routed 1.0 layout | `82d20b3` | R018 |
 | 1.2 | the function of 1.1 from the sources, a full-layer re-spin with the pins, outline, budgets and latencies of 1.1, and a fraction of its hold buffers and clock skew | `5a32ef7` | R022 |
+| 1.3 | release 1.2 with 5 ps of hold margin, restored by a timing change on its routed layout after flat timing of every endpoint at a trial top | named after its release run | record run R025 |
 
-![Routed layout of release 1.2](doc/images/trigger_engine_1_2.png)
+![Routed layout of release 1.3](doc/images/trigger_engine_1_3.png)
 
-The picture is the routed layout of release 1.2 from run R021, drawn by
+The picture is the routed layout of release 1.3 from run R025, drawn by
 `flow/layout_picture.tcl` (`make layout_picture`) and reduced in size by `make readme_picture`.
 
 ## Targets and results
@@ -31,57 +32,54 @@ The picture is the routed layout of release 1.2 from run R021, drawn by
 The table gives each target of the specification against the measured
 figure of each release. Release 1.0 figures come from its release run
 R016, release 1.1 figures from run R017, which its release run R018
-repeated, and release 1.2 figures from its record run R021, which its
+repeated, release 1.2 figures from its record run R021, which its
 release run R022 repeated byte for byte on commit `5a32ef7` from a clean
-checkout. Power figures are standard cells at TT from the bench's
+checkout, and release 1.3 figures from its record run R025 on commit
+`3a964ae`. Power figures are standard cells at TT from the bench's
 activity on each layout.
 
-| Target | Limit | 1.0 (R016) | 1.1 (R017) | 1.2 (R021) | Source |
-|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 941 ps, 5% OCV, 28 ps | >= 0 ps | +37.4 ps | +26.6 ps | +42.4 ps | sign-off `slack` |
-| Hold at SS / FF, 8 ps | >= 0 ps | +21.1 / +8.5 ps | +21.0 / +8.7 ps | +15.6 / +1.1 ps | sign-off `slack` |
-| Points tested per cycle | >= 16 | 16, 0 untested | 16, 0 untested | 16, 0 untested | bench `workload` |
-| Crossings dropped (4 Gb/s) | 0 | 0 | 0 | 0 | bench `workload` |
-| Cycles per bin update | <= 32 | 32 | 32 | 32 | bench `workload` |
-| Trigger latency | <= 12 cycles | 10 | 10 | 10 | bench `workload` |
-| Loop latency, crossing to edge placement | <= 14 cycles | 11 | 11 | 11 | bench `workload` |
-| Outline (bounding box of the L) | <= 25,830 um2 | 25,828 um2 | the same | the same | sign-off `goals` |
-| Cells after synthesis, at S = 4 | about 50,000 (estimate) | 57,411 | 58,617 | 58,617 | sign-off `size` |
-| Placed cells, utilization on the L core | 53% at the start | 64,260, 60.1% | 65,399, 61.0% | 61,931, 59.8% | final floorplan check |
-| SLVT share of cells | <= 28% | 1.2% | 1.7% | 3.3% | final floorplan check |
-| Flops behind clock gates | >= 90% | 97.2% | 97.2% | 97.2% | `make clock_gating` |
-| Idle power / full load | <= 15% | 12.1% (2.25 of 18.68 mW) | 12.5% (2.36 of 18.83 mW) | 12.8% (2.37 of 18.59 mW) | own power check |
-| Mask-alone power / full load | <= 55% | **64.8%**, open | **65.0%**, open | **64.2%** (11.94 mW), open | own power check |
-| Static IR drop per rail | <= 3% | 1.85% | 1.85% | 1.85% (12.9 mV) | sign-off `ir` |
-| Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off |
-| Scan shift through every chain | all 32 chains | 32 of 32 | 32 of 32 | 32 of 32 | own scan shift check |
-| Control outputs after each reset, four states | none unknown | none | none | none | own reset check |
-| Hand-off SDC read alone, slack against the flow | within 1 ps | within 0.05 ps | within 0.05 ps | within 0.05 ps (R022) | own hand-off SDC check |
-| Boundary timing at the trial top, view against flat | within 5 ps | within 0.6 ps | within 0.6 ps | within 0.3 ps | own trial top check |
+| Target | Limit | 1.0 (R016) | 1.1 (R017) | 1.2 (R021) | 1.3 (R025) | Source |
+|---|---|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 941 ps, 5% OCV, 28 ps | >= 0 ps | +37.4 ps | +26.6 ps | +42.4 ps | +38.1 ps | sign-off `slack` |
+| Hold at SS / FF, 8 ps | >= 0 ps | +21.1 / +8.5 ps | +21.0 / +8.7 ps | +15.6 / +1.1 ps | +19.1 / +5.7 ps | sign-off `slack` |
+| Points tested per cycle | >= 16 | 16, 0 untested | 16, 0 untested | 16, 0 untested | 16, 0 untested | bench `workload` |
+| Crossings dropped (4 Gb/s) | 0 | 0 | 0 | 0 | 0 | bench `workload` |
+| Cycles per bin update | <= 32 | 32 | 32 | 32 | 32 | bench `workload` |
+| Trigger latency | <= 12 cycles | 10 | 10 | 10 | 10 | bench `workload` |
+| Loop latency, crossing to edge placement | <= 14 cycles | 11 | 11 | 11 | 11 | bench `workload` |
+| Outline (bounding box of the L) | <= 25,830 um2 | 25,828 um2 | the same | the same | the same | sign-off `goals` |
+| Cells after synthesis, at S = 4 | about 50,000 (estimate) | 57,411 | 58,617 | 58,617 | 58,617 | sign-off `size` |
+| Placed cells, utilization on the L core | 53% at the start | 64,260, 60.1% | 65,399, 61.0% | 61,931, 59.8% | 62,327, 59.9% | final floorplan check |
+| SLVT share of cells | <= 28% | 1.2% | 1.7% | 3.3% | 3.3% | final floorplan check |
+| Flops behind clock gates | >= 90% | 97.2% | 97.2% | 97.2% | 97.2% | `make clock_gating` |
+| Idle power / full load | <= 15% | 12.1% (2.25 of 18.68 mW) | 12.5% (2.36 of 18.83 mW) | 12.8% (2.37 of 18.59 mW) | 12.8% (2.37 of 18.60 mW) | own power check |
+| Mask-alone power / full load | <= 55% | **64.8%**, open | **65.0%**, open | **64.2%** (11.94 mW), open | **64.2%** (11.95 mW), open | own power check |
+| Static IR drop per rail | <= 3% | 1.85% | 1.85% | 1.85% (12.9 mV) | 1.85% | sign-off `ir` |
+| Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | sign-off |
+| Scan shift through every chain | all 32 chains | 32 of 32 | 32 of 32 | 32 of 32 | 32 of 32 | own scan shift check |
+| Control outputs after each reset, four states | none unknown | none | none | none | none | own reset check |
+| Hand-off SDC read alone, slack against the flow | within 1 ps | within 0.05 ps | within 0.05 ps | within 0.05 ps (R022) | within 0.05 ps | own hand-off SDC check |
+| Boundary timing at the trial top, view against flat | within 5 ps | within 0.6 ps | within 0.6 ps | within 0.3 ps | within 0.3 ps | own trial top check |
 
-## Targets of release 1.2
+## Targets of release 1.3
 
-Release 1.2 was made to recover what the 1.0 layout wastes. Its targets
-stand as goals of the sign-off configuration where the command reports
-the figure, and in the project's own checks where it does not
-(specification section 10.7).
+Release 1.3 restores the hold margin that chip-level timing needs. Flat
+timing of every endpoint at the trial top read release 1.2 as the block
+alone does (run R023), so the margin is the floor of 5 ps that the
+specification derives in section 11.2. The change is a scripted stage
+on the routed release 1.2 database. Release 1.2's targets and figures
+are those of section 10.7 and run R021.
 
-| Figure | Release 1.1 (R017) | Release 1.2 target | Release 1.2 (R021) | Checked by |
+| Figure | Release 1.2 (R021) | Release 1.3 target | Release 1.3 (R025) | Checked by |
 |---|---|---|---|---|
-| Hold-buffer cells (HB1 to HB4) | 4,462 | at most 1,500, by class | **1,093**: scan 323, macro 522, data 233, other 15 | `make hold_buffers` |
-| Core clock skew at SS | 45.2 ps | at most 25 ps | **23.8 ps** | sign-off `goals` |
-| Setup slack at SS | +26.6 ps | at least +20 ps | **+42.4 ps** | sign-off `goals` |
-| Hold slack at FF and SS | +8.7 / +21.0 ps | >= 0 with the locked 8 ps | **+1.1 / +15.6 ps** | sign-off `slack` |
-| Placed cells | 65,399 | below 1.1's less the hold buffers removed (60,936 others) | **61,931**, 60,838 others | `make hold_buffers` |
-| Full-load standard-cell power at TT | 18.83 mW | below 1.1's | **18.59 mW** | `make power` |
-| Idle and mask-alone shares | 12.5%, 65.0% | no higher than 1.1's | **12.8%**, open; **64.2%** | `make power` |
-| Scan chains | 32, 91 to 411 | 32, balanced, every flop, shift passes | **32, 91 to 299**, shift passes | floorplan check, `make scan_sim` |
-| Pins and outline | the L, 304 pins | equal to 1.1's | **equal** | `make compare_lef` |
-
-The idle share misses its release target: idle power is about that of
-release 1.1, while full load fell with the hold buffers that release 1.2
-removed, which idle does not clock (run R021). The locked limit of 15%
-is met.
+| Hold slack at FF and SS, both modes, block alone | +1.1 / +15.6 ps | at least 5 ps | **+5.7 / +19.1 ps** | sign-off `goals` |
+| Flat timing at the trial top, every endpoint, both corners, both modes | no negative slack (R023) | no negative slack | **none negative**, worst hold +8.1 ps at FF, largest loss against the block alone 0.06 ps | `make flat_timing` |
+| Setup slack at SS | +42.4 ps | at least +20 ps | **+38.1 ps** | sign-off `goals` |
+| Hold-buffer cells | 1,093 | at most 1,500 | **1,489**: scan 548, macro 525, data 401, other 15 | `make hold_buffers` |
+| Core clock skew at SS | 23.8 ps | at most 25 ps | **24.0 ps** | sign-off `goals` |
+| Release 1.2 cells moved or removed | | none | **none**; 396 added, 2 macro gates resized | sign-off `frozen`, `goals` |
+| Pins and outline | equal to 1.1's | equal to 1.2's | **equal** | `make compare_lef` |
+| Standard-cell power at TT, full / idle / mask alone | 18.59 / 2.37 / 11.94 mW | reported against 1.2, locked shares stand | **18.60 / 2.37 / 11.95 mW**, 12.8% and 64.2% | `make power` |
 
 ## Status
 
@@ -92,31 +90,38 @@ scripted functional change on the routed release 1.0 database, SIGNOFF
 PASS. Release 1.2, the hit counters in the sources, scan chains ordered
 behind the clock tree, macro clocks ahead of their registers where that
 costs no skew, spare cells in the base layout, and the pins of release
-1.1 kept: SIGNOFF PASS in runs R021 and R022, with every own check
-passing in R022 but the two power items below.
+1.1 kept: SIGNOFF PASS in runs R021 and R022. Release 1.3, 5 ps of hold
+margin by a timing change on the routed release 1.2 layout, with every
+endpoint timed flat at the trial top: SIGNOFF PASS for both
+configurations in run R025, with every own check passing but the power
+items below.
 
 Open, so no release is **signed off**:
 
-- the mask-alone power target, 64.2% of full load in release 1.2 (64.8%
-  in 1.0, 65.0% in 1.1) against 55%. Mask alone needs the front end, the
-  mask array and their clock branches as much at 2 Gb/s as full load
-  does at 4 Gb/s. Four attempts are recorded in the power record
-  (`runs/p001_power_loads.rst`).
-- the idle share against release 1.1, 12.8% against 12.5% (above).
+- the mask-alone power target, 64.2% of full load in releases 1.2 and
+  1.3 (64.8% in 1.0, 65.0% in 1.1) against 55%. A further attempt must
+  save 1.72 mW in mask alone, or 3.82 mW in both loads with some idle
+  power too; the power record (`runs/p001_power_loads.rst`, P013) says
+  where that power lies and lists four attempts.
+- the idle share of release 1.2 against release 1.1, 12.8% against 12.5%
+  (release 1.2's own target; the locked 15% is met).
 - two bench cases that the locked bench cannot express: the fixed edge
   of the hit counters and a POINTS_TESTED read that ends with
   `apb_pslverr` (verification document, section 5.1).
-- no metal-only change stage is written for the spare cells; the change
-  stage adds and places cells.
+- no metal-only change stage is written for the spare cells; both change
+  stages add and place cells.
+- release 1.3 keeps 11 cells under the hold-buffer limit and 0.7 ps over
+  its hold margin at FF in sign-off, and sign-off's extraction reads ends
+  near the margin up to 3.7 ps worse than the layout tool's (run R023).
 
 The items stand in `tb/pending`, the project's copy of the locked list
-of open items.
+of open items, where they miss a target.
 
 Figures that rest on estimates: SRAM timing and power come from the
 kit's typical-only views, one set of RC rules serves both corners, and
 the DRC deck ran on 56 of the die's 280 windows. The integration notes
-(`doc/integration.rst`) list them, and sections 11 and 12 say what
-releases 1.1 and 1.2 change for the chip.
+(`doc/integration.rst`) list them, and sections 11 to 13 say what
+releases 1.1 to 1.3 change for the chip.
 
 ## Build and test
 
@@ -133,17 +138,22 @@ count of passed and failed checks.
 `make` builds the routed layout of release 1.2, its GDS and picture;
 `make handoff` adds the hand-off views (LEF with the L outline, Liberty
 at both corners, SPEF, netlist, stand-alone constraints of both modes);
-`make bench` runs the bench alone. `make signoff` rebuilds the layout and
-runs the sign-off command (`signoff run signoff/trigger_engine.toml`) and
-then every own check: `check_floorplan`, `check_handoff`,
-`check_handoff_sdc`, `compare_lef`, `trial_top_timing`, `clock_gating`,
-`hold_buffers`, `scan_sim`, `reset_sim` and `power`. Each own check has
-a `test_` target that shows it failing on a bad input.
+`make hold_change` runs the change of release 1.3 on that layout and
+builds its views under `build/hold_change`; `make bench` runs the bench
+alone. `make signoff` rebuilds both releases and, for each, runs the
+sign-off command (`signoff run signoff/trigger_engine.toml` and
+`signoff/trigger_engine_1_3.toml`) and then every own check:
+`check_floorplan`, `check_handoff`, `check_handoff_sdc`, `compare_lef`,
+`trial_top_timing`, `flat_timing`, `clock_gating`, `hold_buffers`,
+`scan_sim`, `reset_sim` and `power` (`make hold_change_checks` for
+release 1.3). Each own check has a `test_` target that shows it failing
+on a bad input.
 
 Earlier releases are rebuilt from their commits:
 
     make release RELEASE=1.0
     make release RELEASE=1.1
+    make release RELEASE=1.2
 
 checks out the release commit as a work tree under `build/releases/` and
 runs its own `make signoff` there (1.1's builds both of its releases);
