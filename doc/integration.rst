@@ -388,8 +388,9 @@ margin of 5 ps.
 
 Release 1.3 is release 1.2 with its hold margin restored by a timing
 change on the routed release 1.2 database, so the chip team integrates
-it in the place of release 1.2. Its figures come from record run R025
-on commit ``3a964ae``.
+it in the place of release 1.2. Release 1.3 is commit ``bb06a55``, and
+the figures of this section come from its record run R025, which its
+release run R026 repeated byte for byte.
 
 Every endpoint inside the engine was timed flat at the trial top, with
 the engine's hand-off netlist and parasitics under the top's clock, in

@@ -43,6 +43,7 @@ run that decided something has a record beside this table.
    R023  5a32ef7 flat, trial top   +32.6     0        +3.1      0        0      11,103     r023_flat_release_1_2.rst
    R024  variant change, sign-off  +38.1     0        +5.7      0        0      11,103     r024_release_1_3_trials.rst
    R025  3a964ae sign-off, both    +38.1     0        +5.7      0        0      11,103     r025_release_1_3_record.rst
+   R026  bb06a55 sign-off, both    +38.1     0        +5.7      0        0      11,103     r026_release_1_3.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

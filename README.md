@@ -20,7 +20,7 @@ Four releases stand, each with its commit and release run:
 | 1.0 | the block | `15a5a2c` | R016 |
 | 1.1 | hit counters added by a functional change on the routed 1.0 layout | `82d20b3` | R018 |
 | 1.2 | the function of 1.1 from the sources, a full-layer re-spin with the pins, outline, budgets and latencies of 1.1, and a fraction of its hold buffers and clock skew | `5a32ef7` | R022 |
-| 1.3 | release 1.2 with 5 ps of hold margin, restored by a timing change on its routed layout after flat timing of every endpoint at a trial top | named after its release run | record run R025 |
+| 1.3 | release 1.2 with 5 ps of hold margin, restored by a timing change on its routed layout after flat timing of every endpoint at a trial top | `bb06a55` | R026 |
 
 ![Routed layout of release 1.3](doc/images/trigger_engine_1_3.png)
 
@@ -35,7 +35,8 @@ R016, release 1.1 figures from run R017, which its release run R018
 repeated, release 1.2 figures from its record run R021, which its
 release run R022 repeated byte for byte on commit `5a32ef7` from a clean
 checkout, and release 1.3 figures from its record run R025 on commit
-`3a964ae`. Power figures are standard cells at TT from the bench's
+`3a964ae`, which its release run R026 repeated byte for byte on commit
+`bb06a55`. Power figures are standard cells at TT from the bench's
 activity on each layout.
 
 | Target | Limit | 1.0 (R016) | 1.1 (R017) | 1.2 (R021) | 1.3 (R025) | Source |
@@ -93,8 +94,8 @@ costs no skew, spare cells in the base layout, and the pins of release
 1.1 kept: SIGNOFF PASS in runs R021 and R022. Release 1.3, 5 ps of hold
 margin by a timing change on the routed release 1.2 layout, with every
 endpoint timed flat at the trial top: SIGNOFF PASS for both
-configurations in run R025, with every own check passing but the power
-items below.
+configurations in runs R025 and R026, with every own check passing in
+R026 but the power items below.
 
 Open, so no release is **signed off**:
 
