@@ -534,7 +534,12 @@ before any change (run R023) and fails on a bad input
 where the worst path starts on the same register or macro in both views,
 since the sample registers of the trial top drive ports that the block
 alone leaves unconstrained. It judges the layout tool's extraction, the
-one that the hand-off SPEF carries, and not the sign-off command's. The
-functional change stage was not run again after its release-cell
-procedures moved into a shared file, since no functional change is
-pending.
+one that the hand-off SPEF carries, and not the sign-off command's.
+
+The functional change stage shares its release-cell procedures with the
+hold change. It was run once after that move, through ``make change``,
+on a scratch change that inverts one bit of the request write data and
+was not committed. The stage stopped on the placement padding of an
+empty list of new cells, since the change rewires one pin and adds no
+cell. With that mended, it removed one cell, routed one net again and
+moved no release cell. Its sign-off was not run.

@@ -508,7 +508,9 @@ close $report
 # is already dense, so each keeps a site free on both sides to leave the
 # router room
 global_connect
-set_placement_padding -instances [lmap inst $new_cells { $inst getName }] -left 1 -right 1
+if {[llength $new_cells]} {
+  set_placement_padding -instances [lmap inst $new_cells { $inst getName }] -left 1 -right 1
+}
 lock_release 1
 detailed_placement
 lock_release 0
