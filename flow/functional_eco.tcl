@@ -584,12 +584,7 @@ proc route_change {} {
   repair_antennas -iterations 5 -ratio_margin 30
   global_connect
   route_with_pin_strips $prefix.drc.rpt
-  set report [open $prefix.drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-  if {$markers} {
-    error "the router left $markers violations, see $prefix.drc.rpt"
-  }
+  router_clean $prefix.drc.rpt
   check_antennas -report_file $prefix.antenna.txt
   global_connect
   lock_release 0

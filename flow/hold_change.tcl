@@ -237,12 +237,7 @@ for {set round 1} {$round <= $change_rounds && [dict size $ends]} {incr round} {
   }
   global_route -end_incremental
   route_with_pin_strips $prefix.drc.rpt
-  set report [open $prefix.drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $report]]
-  close $report
-  if {$markers} {
-    error "the router left $markers violations, see $prefix.drc.rpt"
-  }
+  router_clean $prefix.drc.rpt
   global_connect
   write_db $::env(FLOW_OUT)
   write_def     [file rootname $::env(FLOW_OUT)].def

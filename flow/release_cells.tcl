@@ -85,3 +85,13 @@ proc change_counts {} {
   }
   return $counts
 }
+
+# The router's report of a changed layout must hold no violation
+proc router_clean {report} {
+  set handle  [open $report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  if {$markers} {
+    error "the router left $markers violations, see $report"
+  }
+}
