@@ -411,8 +411,11 @@ the chip level:
   worse (3.7 ps at SRAM pins). A chip that re-extracts the block may so
   read up to that much less hold than the hand-off SPEF gives.
 
-The block keeps 5 ps of hold at FF and SS in its own sign-off, which
-covers both. The pins, pin order and outline equal release 1.2's
+The block keeps at least 5 ps of hold at FF and SS on the sign-off
+command's own extraction, so a chip that extracts the block as sign-off
+does keeps that margin. The margin does not cover a timer that takes
+inputs as switching together. The pins, pin order and outline equal
+release 1.2's
 (``make compare_lef``), and the port budgets, clocks, reset and scan
 ports, registers, scan chains and latencies are unchanged. The spare
 cells stay in place, tied and unused. The table lists what changes.
@@ -428,10 +431,11 @@ cells stay in place, tied and unused. The table lists what changes.
    Internal timing                hold at FF +5.7 ps against +1.1 ps and at SS +19.1 ps against
                                   +15.6 ps, setup at SS +38.1 ps against +42.4 ps, core clock skew
                                   24.0 ps against 23.8 ps
-   Liberty view                   APB data and address inputs need up to 27 ps less hold and up to
-                                  32 ps more setup at the pin at SS (14 and 16 ps at FF), against
-                                  their 4.0 ns budget; ``trg_out`` from ``clk`` 0.9 ps later at SS;
-                                  the sample and controller pins change by under 0.1 ps
+   Liberty view, SS               APB write, address and data inputs need up to 27 ps less hold and
+                                  32 ps more setup at the pin, ``trg_sync`` 20 ps less hold and 23 ps
+                                  more setup, against budgets of 4.0 ns and 470 ps (about half as
+                                  much at FF); outputs move by 2.9 ps at most (``trg_out`` 1.7 ps
+                                  later); the sample pins change by under 0.5 ps
    Power, full / idle / mask      18.60 / 2.37 / 11.95 mW against 18.59 / 2.37 / 11.94 mW
    alone (standard cells, TT)
    ============================== ==================================================================
