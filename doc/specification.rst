@@ -1146,9 +1146,9 @@ and logic, which allows buffers and sizes only) and goals of its own.
 The repair of release 1.2 took about one hold cell for each end that it
 padded. The 382 ends below the target then need about 400 cells, and
 release 1.2's 1,093 become about 1,490, within the limit of 1,500 by a
-few cells. A third of the ends are data ends and most of the rest scan
-inputs, which no structural fix of this stage reaches, since the scan
-order and the tree are frozen.
+few cells. Of the 382 ends, 162 are data ends and 215 scan inputs, which
+no structural fix of this stage reaches, since the scan order and the
+tree are frozen. Release 1.3 came out at 1,489 cells (run R025).
 
 .. table:: Targets of release 1.3
 
