@@ -30,7 +30,7 @@ home) passed its four checks on the same commit. Release 1.3 is not
 signed off, since the mask-alone power misses the specification's
 limit.
 
-After the release run, ``make release RELEASE=1.2`` on commit ``90b3e80``
+After the release run, ``make release RELEASE=1.2`` on commit ``a49f5ed``
 rebuilt release 1.2 in a work tree of commit ``5a32ef7`` and ran its own
 ``make signoff`` there. It gave SIGNOFF PASS in 28 checks, the record
 check among them, the DEF of run R022 byte for byte, and the own checks
