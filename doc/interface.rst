@@ -86,7 +86,8 @@ cleared by the core reset and by CMD.CLEAR.
    0x008  CMD              W      0             0 START, 1 ARM, 2 CLEAR (reads 0)
    0x00C  STATUS           R      0             2:0 record state, 3 FINISH_BUSY, 4 FRAME_VALID, 5 FRONT, 6 ARMING, 7 ARMED,
                                                 8 HIT_COUNTERS (1 from release 1.1)
-   0x010  IRQ_STATUS       R/W1C  0             0 RECORD_DONE, 1 SPEC_DONE, 2 ARM_DONE, 3 REC_DROP
+   0x010  IRQ_STATUS       R/W1C  0             0 RECORD_DONE, 1 SPEC_DONE, 2 ARM_DONE, 3 REC_DROP,
+                                                4 TRIGGER (from release 1.4)
    0x014  IRQ_ENABLE       R/W    0             same bits as IRQ_STATUS
    0x018  THRESHOLD        R/W    0             9:0 thr (signed), 24:16 hyst
    0x01C  NCO_FREQ         R/W    0x003C3C3C    23:0 nominal f (4 Gb/s: 0x3C3C3C, 2 Gb/s: 0x1E1E1E)
@@ -146,6 +147,15 @@ between two such bursts over the difference of POINTS_TESTED, both
 modulo 2^32, for bursts fewer than 2^28 tested words apart
 (about 250 ms at 16 points a cycle).
 
+IRQ_STATUS bit 4 (TRIGGER) exists from release 1.4, and so does bit 4 of
+IRQ_ENABLE. TRIGGER is set by every ``trg_out`` pulse, at the edge after
+``trg_out`` rises, and a read that executes at the second edge after
+that or later returns it at 1. The TRIGGERS counter counts the same
+trigger one edge earlier. Earlier releases ignore a write of the bit and
+read it as 0, so software tells release 1.4 apart by writing IRQ_ENABLE
+with bit 4 set and reading it back, and then writes the original value
+again.
+
 The record states in STATUS bits 2:0 are 0 IDLE, 1 CLEAR, 2 WAIT, 3 RUN
 and 4 DONE. A CTRL or configuration change takes effect within 16 cycles
 of its execution, and words captured in that time may be handled under
@@ -200,7 +210,11 @@ address or resource.
                                             ARMED is set
    START while the finish unit runs         accepted; the finish ends before the new record does
    record FIFO full                         the newest record is dropped and counted; order is kept
-   IRQ_STATUS clear against a new event     the event wins and its bit stays set
+   IRQ_STATUS clear against a new event     the event wins and its bit stays set. For TRIGGER the event is the
+                                            edge after ``trg_out`` rises, so a clear at the edge at which
+                                            ``trg_out`` rises is followed by TRIGGER set one edge later
+   IRQ_ENABLE write against a new event     both take effect at that edge, and ``apb_irq`` follows the new
+                                            enable and status under section 7
    CMD.CLEAR against a counter increment    the counter reads 0 after the edge that executes CLEAR
    POINTS_TESTED read against a hit word    the hit counters' copies take the counters at the edge of the
                                             read, like POINTS_TESTED, so both include the word or neither
@@ -216,7 +230,8 @@ A reset clears only its own domain's registers.
 core forces ``trg_out`` and ``trg_rec_valid`` low, ignores ``smp_valid``
 and ``trg_sync``, and returns every register, counter, state and the
 oscillator to its reset value. A trigger already in flight may still
-pulse before the reset acts. Records in the FIFO are lost. The APB side
+pulse before the reset acts, and may set TRIGGER, which the reset then
+clears at its first edge. Records in the FIFO are lost. The APB side
 ends every transfer with ``apb_pslverr`` while the synchronized core
 reset level is high. The core executes a request only after it has seen
 the request low since its reset ended, and answers any other with an
@@ -231,7 +246,9 @@ after the reset ends is processed normally.
 
 **APB reset alone** (``apb_presetn`` low). The APB side returns to idle
 with ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` low, and the core keeps
-running. A transfer in progress is abandoned, and a write that the core
+running, so a trigger during the reset sets TRIGGER as usual, and
+``apb_irq`` rises after the reset once the level has passed the
+synchronizer. A transfer in progress is abandoned, and a write that the core
 had already executed keeps its effect. The core acknowledges a request
 only if its synchronized level stayed high from its arrival to the
 answer. A request that falls first, for example while it waits for the

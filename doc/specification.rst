@@ -1170,3 +1170,223 @@ tree are frozen. Release 1.3 came out at 1,489 cells (run R025).
 
 Relaxed uncertainty, a hold margin taken from the locked 8 ps, a false
 or multicycle path or setup margin given away are not used to meet them.
+
+12 Release 1.4
+==============
+
+Release 1.4 adds a trigger interrupt to release 1.3. It is a metal-only
+change on the routed release 1.3 database: the new logic is made of the
+spare cells of section 10.6, every cell of release 1.3, fill included,
+keeps its master and its place, and only wires and vias change. Pins,
+pin order, outline, port budgets and latencies stay as they are.
+
+12.1 Function
+-------------
+
+IRQ_STATUS bit 4 (TRIGGER) is set by every ``trg_out`` pulse and cleared
+by writing 1 to it, and IRQ_ENABLE bit 4 enables it into ``apb_irq``
+under the rule of interface section 7. Both read back at their
+addresses. A trigger at the edge of a clear wins, as for the other bits.
+The core reset clears both bits, and the APB reset alone leaves them as
+they are.
+
+The two bits are held in the spare flip-flops of groups 0 and 1. A
+spare flip-flop has no reset pin and takes its clock from a leaf of the
+core clock, behind no clock gate, so the logic in front of it forces its
+next state to 0 while the synchronized core reset is high, and holds the
+enable bit with a multiplexer. The RTL of release 1.4 states the bits in
+exactly this form. Both bits therefore clear at the edge at which the
+core reset acts, the fourth ``clk`` edge after ``rst_n`` falls and the
+fifth at worst, like every other register. The interrupt level is forced
+to 0 at that edge as before, so ``apb_irq`` falls within 4 ``apb_pclk``
+cycles and stays low while the reset lasts and after it, until a trigger
+sets TRIGGER with its enable written again. Both bits are unknown after
+power-up until the core reset acts, as every register of the core is.
+
+Software tells release 1.4 from earlier releases by writing IRQ_ENABLE
+with bit 4 set and reading it back. Release 1.4 returns the bit as
+written, and earlier releases ignore the write of an undefined bit and
+read 0. The original enable value is written back afterwards.
+
+12.2 Timing and requests that meet
+----------------------------------
+
+Edges are counted from the edge at which ``trg_out`` rises (edge n). The
+TRIGGERS counter counts the trigger at edge n, TRIGGER is set at edge
+n+1, and the interrupt level rises at edge n+2 when the enable is set.
+A register read that executes at edge n+2 or later returns TRIGGER at 1.
+The table gives the outcome wherever requests meet on the two bits.
+
+.. table:: Outcomes at the trigger bit
+
+   ============================================== ================================================================
+   Case                                           Outcome
+   ============================================== ================================================================
+   clear executing at edge n+1                    the trigger wins and TRIGGER stays 1
+   clear executing at edge n                      TRIGGER is 0 after edge n and set again at edge n+1
+   clear with bit 4 at 0                          TRIGGER is unchanged
+   enable write executing at edge n+1             both take effect at that edge, and the level rises at edge n+2
+   enable cleared while TRIGGER is set            the level falls one edge after the write, and TRIGGER stays set
+   trigger while the core reset acts              ``trg_out`` is held low, so nothing is set, and both bits are 0
+   trigger before the core reset acts             TRIGGER may be set, and the reset clears it at its first edge
+   trigger during the APB reset alone             TRIGGER is set as usual, ``apb_irq`` is held low by the reset
+                                                  and rises after it once the level has passed the synchronizer
+   access in the first cycle after the core reset answered as interface section 6 gives for every register,
+                                                  and a read that executes returns both bits at 0
+   access in the first cycle after the APB reset  answered as interface section 6 gives, and a read returns both
+                                                  bits as they were before the reset
+   ============================================== ================================================================
+
+12.3 Mapping
+------------
+
+The scan flip-flop of the kit (SDFHx1) has only an inverted output, so
+both new flip-flops store the true next state and give the complement of
+their bit (``trigger_status_n``, ``trigger_enable_n``). The function
+then needs 14 gates and two flip-flops:
+
+   status_d  = ~rst & (trg_out | (status & ~(write_status & wdata[4])))
+   enable_d  = load ? wdata4_kept : enable, with load = rst | write_enable
+   level_d   = level_old | (status & enable & ~rst)
+   rdata4_d  = rdata4_old | (read_status & status) | (read_enable & enable)
+
+The two read terms and ``rdata4_old`` exclude each other by address,
+because the old read path returns 0 in bit 4 for both registers, so two
+XOR2 gates serve as their OR. The table gives each gate, the spare cell
+that it uses and its inputs. Nets in capitals are existing nets of the
+release 1.3 database, listed in the next table.
+
+.. table:: Gates of the change
+
+   ====================== ========= ============ ===============================================
+   Output net             Gate      Spare cell   Inputs
+   ====================== ========= ============ ===============================================
+   trigger_status_n       SDFHx1    spare_0_10   D trigger_status_d, clock on its leaf
+   trigger_enable_n       SDFHx1    spare_1_10   D trigger_enable_d, clock on its leaf
+   trigger_clear          AO22      spare_1_8    WRITE_STATUS, WDATA4 (second pair tied low)
+   trigger_hold_n         AO22      spare_0_7    TRG_OUT_N, trigger_status_n, TRG_OUT_N, trigger_clear
+   trigger_status_d       NOR2      spare_0_5    RST, trigger_hold_n
+   trigger_load_n         INV       spare_1_0    LOAD
+   trigger_enable         INV       spare_1_1    trigger_enable_n
+   trigger_enable_d       AO22      spare_1_7    LOAD, WDATA4_KEPT, trigger_load_n, trigger_enable
+   trigger_pending        NOR2      spare_0_6    trigger_status_n, trigger_enable_n
+   irq_level_d            AO22      spare_0_8    LEVEL_OLD, LEVEL_OLD, trigger_pending, RST_N
+   trigger_read_status    NOR2      spare_1_5    trigger_status_n, READ_STATUS_N
+   trigger_read_enable    NOR2      spare_1_6    trigger_enable_n, READ_ENABLE_N
+   trigger_read           XOR2      spare_1_9    trigger_read_status, trigger_read_enable
+   hs_rdata4_d            XOR2      spare_0_9    RDATA4_OLD, trigger_read
+   ====================== ========= ============ ===============================================
+
+The change taps the existing nets below. Each is found from a register
+of the core by the path given, and the stage stops if the database does
+not show that path. Two of them are cut: ``irq_level`` and
+``hs_rdata[4]`` of the register block take their D inputs from the new
+gates, and the gates that drove them now drive only the new gates.
+
+.. table:: Existing nets that the change taps
+
+   ============== ========== ======================================== ===============================================
+   Name           Net        Carries                                  Found as
+   ============== ========== ======================================== ===============================================
+   TRG_OUT_N      _002891_   ``trg_out`` inverted                     QN of ``u_trigger.trg_out``
+   WRITE_STATUS   _048877_   write of IRQ_STATUS executing            pin B2 of the AO331 in front of
+                                                                      ``irq_status[0]``
+   RST            net1549    synchronized core reset                  pin C of that AO331
+   WDATA4         _014763_   request write data bit 4                 inverter on QN of ``request_wdata[4]``
+   LOAD           _026896_   IRQ_ENABLE write executing, or reset     enable of the clock gate of ``irq_enable``
+   WDATA4_KEPT    _028429_   write data bit 4 and no reset            D of ``control[4]``
+   RST_N          net1533    synchronized core reset inverted         other input of the AND2 that drives
+                                                                      ``control[4]``
+   READ_STATUS_N  _055236_   no IRQ_STATUS read executing             pin C2 beside QN of ``irq_status[1]`` in
+                                                                      the read path of ``hs_rdata[1]``
+   READ_ENABLE_N  _055227_   no IRQ_ENABLE read executing             pin A2 beside QN of ``irq_enable[1]`` in
+                                                                      the read path of ``hs_rdata[1]``
+   LEVEL_OLD      _043332_   interrupt level of bits 3:0, cut         D of ``irq_level`` in release 1.3
+   RDATA4_OLD     _055315_   read data bit 4 of release 1.3, cut      D of ``hs_rdata[4]`` in release 1.3
+   ============== ========== ======================================== ===============================================
+
+The functions of the tapped nets were taken from the netlist by
+simulation of their cones against the register fields, and equivalence
+against the resynthesized RTL proves the whole change.
+
+The spare groups 0 and 1 lie 14 to 32 um from every register and gate
+that they connect to, the trigger output register included. Together
+they hold 20 gates and two flip-flops, and the change uses all four
+AO22, all four NOR2, both XOR2, two of the four inverters and both
+flip-flops. The buffers and the other inverters stay free for hold
+repair. Groups 5 and 6 lie about 35 um from the register block and hold
+the same again.
+
+The change touches 27 nets: 14 new nets on the outputs of the spare
+cells, the 11 tapped nets, and the tie nets of groups 0 and 1, which
+lose the inputs that the change takes.
+
+12.4 Test status
+----------------
+
+The two new flip-flops are in no scan chain and behind no clock gate. Of
+the 9,336 flip-flops of release 1.4, 9,334 are in the 32 chains, and
+9,075 are behind clock gates, 97.20% against 97.22% in release 1.3. The
+14 gates are controlled from scan flip-flops and observed at
+``irq_level`` and ``hs_rdata[4]``, which are scanned, but the two new
+bits can only be set and read through their function, so the faults on
+them are covered by the bench and not by scan.
+
+12.5 The change stage
+---------------------
+
+The change is one scripted stage, ``flow/metal_change.tcl``, on the
+final release 1.3 database. It checks every tapped net against the path
+of section 12.3, takes the spare inputs off their tie nets, connects
+them and the new output nets, and moves the two cut D inputs to the new
+gates. It creates, removes, moves and resizes no cell, and it compares
+the cells of the result with those of its start. The changed nets lose
+their wires and are routed again incrementally. The stage then reports
+the new paths at SS and FF. Where a new path misses hold, the free spare
+buffers and inverter pairs of groups 0 and 1 are put into it, and the
+stage routes again. Releases 1.2 and 1.3 are built from unchanged
+sources and scripts.
+
+The RTL, model and bench changes stand as patches in ``eco/``, which
+make applies to copies in the build folder. The patched RTL is
+synthesized for the equivalence check of release 1.4, and the patched
+bench runs on the patched RTL and on the final netlist of release 1.4.
+The locked bench stays the bench of releases 1.2 and 1.3.
+
+The change's sign-off configuration holds the locked limits and a frozen
+table on the routed release 1.3 DEF that keeps ports, pins, pin order,
+outline and base layers. It also holds the wires and vias of M8 and M9
+and of the via layers V7 and V8. Signals are routed on M1 to M7 only,
+so no signal wire or via reaches V7, and these four layers carry only
+the power grid.
+
+12.6 Targets
+------------
+
+The targets of release 1.4 are those of release 1.3 where the change
+can move them, and its cells are those of release 1.3. The allowance on
+the rerouted nets is the 27 nets of the mapping, two more for spare
+buffers put in for hold, and 11 for the router's neighbours.
+
+.. table:: Targets of release 1.4
+
+   ============================== ===================== ======================================= ===================
+   Figure                         Release 1.3 (R025)    Release 1.4                             Checked by
+   ============================== ===================== ======================================= ===================
+   cells added, removed, moved,   396 / 0 / 0 / 2       0 / 0 / 0 / 0 against release 1.3,      goal, frozen check
+   resized, fill included         against release 1.2   base layers unchanged
+   hold slack at FF and SS,       +5.7 / +19.1 ps       at least +5 ps                          goal
+   both modes
+   flat timing at the trial top,  no negative slack     no negative slack                       flat check
+   every endpoint
+   setup slack at SS              +38.1 ps              at least +20 ps                         goal
+   core clock skew at SS          24.0 ps               at most 25 ps                           goal
+   nets rerouted                  810                   at most 40                              goal
+   pins and outline               equal to 1.2's        equal to release 1.3's                  LEF comparison
+   spare cells used               none of 13 groups     groups 0 and 1: 14 gates and 2          stage report
+                                                        flip-flops
+   flip-flops in scan chains,     9,334, 97.2%          9,334 of 9,336, 97.2%                   floorplan check,
+   behind clock gates                                                                           clock gating check
+   standard-cell power at TT      18.60, 2.37, 11.95 mW reported against release 1.3,           power check
+                                                        locked shares in force
+   ============================== ===================== ======================================= ===================
