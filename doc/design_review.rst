@@ -230,3 +230,48 @@ The table lists the faults and their fixes.
    R40  low      Two lines of the hold-buffer budget were not derived, and    Every line is derived in section 10.7, and the check has a   hold-buffer check
                  series that end on scan enables or logic fell in no class.   fourth class for scan enables, logic and ports.
    ==== ======== ============================================================ ============================================================ ==========================
+
+7 Review of release 1.4
+=======================
+
+The plan of release 1.4 (specification section 12) was reviewed after
+the first run of the change stage and before sign-off, by a review that
+took no part in it and had the customer's requirements, the plan and the
+interface. It evaluated every gate of the mapping for a trigger alone, a
+clear alone and both at one edge, enable writes of 1 and 0, the core
+reset at each phase, a trigger during each reset, and reads and writes
+of the two registers and of others. It also checked the counts of gates,
+nets and flip-flops, the frozen layers and the crossings. The table
+lists the faults and their fixes.
+
+.. table:: Findings on release 1.4
+
+   ==== ======== ============================================================ ============================================================ ==========================
+   Row  Severity Failing case                                                 Fix                                                          Covered by
+   ==== ======== ============================================================ ============================================================ ==========================
+   R41  high     The read strobes of bit 4 were justified by address alone.   The plan states each tapped net's function. Simulation of    sign-off ``equiv``;
+                 If they were the offset decode only, a vertex, histogram or  the cones shows the read selects are 1 only when a read of   ``trigger_irq`` reads at
+                 frame read at offset 0x10 or 0x14, a register page 1 read or exactly 0x0010 or 0x0014 executes, and equivalence of the    0x0410, 0x1010, 0x2010,
+                 a write answer would take TRIGGER into bit 4 of the read     final netlist proves the change.                             0x0110 and write answers
+                 data, and the XOR would invert real data.
+   R42  medium   The two new flip-flops stay out of the scan chains, so they  None in this change, as the change request sets the flip-    none, listed as open
+                 are unknown in a scan capture, and the interrupt level's     flops outside the chains. The plan states the loss and that
+                 path from bits 3:0 passes a gate that they control.          a stitch by metal alone is possible.
+   R43  medium   The checks left out every flip-flop named spare, so they     A spare flip-flop counts once its D input is off its tie     clock gating check
+                 would have counted 9,334 flip-flops after the change, and    cell, and the figures are 9,336 flip-flops, 97.20% against
+                 97.22% was a rounding slip for 97.23%.                       97.23%.
+   R44  medium   With HOLDOFF at 0, two consecutive hit words keep trg_out at TRIGGER is set at the edge after every edge at which trg_out ``trigger_irq`` with
+                 1, and a clear at the edge after the second trigger left     is 1, and the table has a row for consecutive triggers.      consecutive triggers
+                 TRIGGER at 1, which "set at the edge after trg_out rises"
+                 did not predict.
+   R45  medium   The outcome of a read after the APB reset was "as before the A read returns the bits as the core holds them, which the    ``trigger_irq``, APB reset
+                 reset", but a trigger during the reset sets TRIGGER.         APB reset does not change.                                   with a trigger
+   R46  low      The function was counted as 14 gates, and the allowance on   12 gates and two flip-flops, and an allowance of 27 nets,    goal ``nets_rerouted``
+                 rerouted nets took two cells for hold where an inverter pair four for hold cells and 9 for neighbours.
+                 adds two nets.
+   R47  low      The release probe with TRIGGER already set and its enable    The probe is made after the core reset and before CTRL is    ``trigger_irq`` release
+                 clear raised apb_irq for about six APB cycles.               written, when no trigger can fire.                           probe
+   R48  low      apb_irq was said to stay low after the core reset until a    apb_irq stays low until an enabled bit is set again, and the ``trigger_irq`` core reset
+                 trigger, though bits 3:0 raise it too, and a trigger just    table gives the short level before the reset acts.
+                 before the reset acts was not covered.
+   ==== ======== ============================================================ ============================================================ ==========================

@@ -148,13 +148,14 @@ modulo 2^32, for bursts fewer than 2^28 tested words apart
 (about 250 ms at 16 points a cycle).
 
 IRQ_STATUS bit 4 (TRIGGER) exists from release 1.4, and so does bit 4 of
-IRQ_ENABLE. TRIGGER is set by every ``trg_out`` pulse, at the edge after
-``trg_out`` rises, and a read that executes at the second edge after
-that or later returns it at 1. The TRIGGERS counter counts the same
-trigger one edge earlier. Earlier releases ignore a write of the bit and
-read it as 0, so software tells release 1.4 apart by writing IRQ_ENABLE
-with bit 4 set and reading it back, and then writes the original value
-again.
+IRQ_ENABLE. TRIGGER is set at the edge after every edge at which
+``trg_out`` is 1, so one edge after the TRIGGERS counter counts each
+trigger, and a read that executes one edge later or after returns it at
+1. Earlier releases ignore a write of the bit and read it as 0, so
+software tells release 1.4 apart by writing IRQ_ENABLE with bit 4 set
+and reading it back. The probe is made after the core reset and before
+CTRL is written, when no trigger can fire, and the enable is written
+back to 0 after it.
 
 The record states in STATUS bits 2:0 are 0 IDLE, 1 CLEAR, 2 WAIT, 3 RUN
 and 4 DONE. A CTRL or configuration change takes effect within 16 cycles
@@ -211,8 +212,9 @@ address or resource.
    START while the finish unit runs         accepted; the finish ends before the new record does
    record FIFO full                         the newest record is dropped and counted; order is kept
    IRQ_STATUS clear against a new event     the event wins and its bit stays set. For TRIGGER the event is the
-                                            edge after ``trg_out`` rises, so a clear at the edge at which
-                                            ``trg_out`` rises is followed by TRIGGER set one edge later
+                                            edge after each edge with ``trg_out`` at 1, so a clear at the edge
+                                            at which ``trg_out`` rises is followed by TRIGGER set one edge
+                                            later
    IRQ_ENABLE write against a new event     both take effect at that edge, and ``apb_irq`` follows the new
                                             enable and status under section 7
    CMD.CLEAR against a counter increment    the counter reads 0 after the edge that executes CLEAR

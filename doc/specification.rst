@@ -1183,8 +1183,9 @@ pin order, outline, port budgets and latencies stay as they are.
 12.1 Function
 -------------
 
-IRQ_STATUS bit 4 (TRIGGER) is set by every ``trg_out`` pulse and cleared
-by writing 1 to it, and IRQ_ENABLE bit 4 enables it into ``apb_irq``
+IRQ_STATUS bit 4 (TRIGGER) is set at the edge after every edge at which
+``trg_out`` is 1, that is one edge after the TRIGGERS counter counts each
+trigger, and cleared by writing 1 to it, and IRQ_ENABLE bit 4 enables it into ``apb_irq``
 under the rule of interface section 7. Both read back at their
 addresses. A trigger at the edge of a clear wins, as for the other bits.
 The core reset clears both bits, and the APB reset alone leaves them as
@@ -1199,22 +1200,27 @@ exactly this form. Both bits therefore clear at the edge at which the
 core reset acts, the fourth ``clk`` edge after ``rst_n`` falls and the
 fifth at worst, like every other register. The interrupt level is forced
 to 0 at that edge as before, so ``apb_irq`` falls within 4 ``apb_pclk``
-cycles and stays low while the reset lasts and after it, until a trigger
-sets TRIGGER with its enable written again. Both bits are unknown after
+cycles and stays low while the reset lasts and after it, until an
+enabled bit of IRQ_STATUS is set again. Both bits are unknown after
 power-up until the core reset acts, as every register of the core is.
 
 Software tells release 1.4 from earlier releases by writing IRQ_ENABLE
 with bit 4 set and reading it back. Release 1.4 returns the bit as
 written, and earlier releases ignore the write of an undefined bit and
-read 0. The original enable value is written back afterwards.
+read 0. The probe is made after the core reset and before CTRL is
+written, when no trigger can fire, because a TRIGGER bit that is already
+set would raise ``apb_irq`` while the probe's enable stands. The enable
+is then written back to 0.
 
 12.2 Timing and requests that meet
 ----------------------------------
 
-Edges are counted from the edge at which ``trg_out`` rises (edge n). The
-TRIGGERS counter counts the trigger at edge n, TRIGGER is set at edge
-n+1, and the interrupt level rises at edge n+2 when the enable is set.
-A register read that executes at edge n+2 or later returns TRIGGER at 1.
+Edges are counted for each trigger from the edge at which ``trg_out``
+goes to 1 for it (edge n). With HOLDOFF at 0, triggers of consecutive
+words keep ``trg_out`` at 1, and each has its own edge n. The TRIGGERS
+counter counts the trigger at edge n, TRIGGER is set at edge n+1, and
+the interrupt level rises at edge n+2 when the enable is set. A register
+read that executes at edge n+2 or later returns TRIGGER at 1.
 The table gives the outcome wherever requests meet on the two bits.
 
 .. table:: Outcomes at the trigger bit
@@ -1223,18 +1229,22 @@ The table gives the outcome wherever requests meet on the two bits.
    Case                                           Outcome
    ============================================== ================================================================
    clear executing at edge n+1                    the trigger wins and TRIGGER stays 1
+   clear while triggers of consecutive words      every edge after one with ``trg_out`` at 1 sets TRIGGER, so a
+   keep ``trg_out`` at 1                          clear leaves it at 1 until one edge after the last trigger
    clear executing at edge n                      TRIGGER is 0 after edge n and set again at edge n+1
    clear with bit 4 at 0                          TRIGGER is unchanged
    enable write executing at edge n+1             both take effect at that edge, and the level rises at edge n+2
    enable cleared while TRIGGER is set            the level falls one edge after the write, and TRIGGER stays set
    trigger while the core reset acts              ``trg_out`` is held low, so nothing is set, and both bits are 0
-   trigger before the core reset acts             TRIGGER may be set, and the reset clears it at its first edge
+   trigger before the core reset acts             TRIGGER may be set, and the reset clears it at its first
+                                                  edge. With the enable set, the level may stand for one to
+                                                  three cycles, which ``apb_irq`` may or may not show
    trigger during the APB reset alone             TRIGGER is set as usual, ``apb_irq`` is held low by the reset
                                                   and rises after it once the level has passed the synchronizer
    access in the first cycle after the core reset answered as interface section 6 gives for every register,
                                                   and a read that executes returns both bits at 0
    access in the first cycle after the APB reset  answered as interface section 6 gives, and a read returns both
-                                                  bits as they were before the reset
+                                                  bits as the core holds them, which the APB reset does not change
    ============================================== ================================================================
 
 12.3 Mapping
@@ -1243,16 +1253,20 @@ The table gives the outcome wherever requests meet on the two bits.
 The scan flip-flop of the kit (SDFHx1) has only an inverted output, so
 both new flip-flops store the true next state and give the complement of
 their bit (``trigger_status_n``, ``trigger_enable_n``). The function
-then needs 14 gates and two flip-flops:
+then needs 12 gates and two flip-flops, 14 cells:
 
    status_d  = ~rst & (trg_out | (status & ~(write_status & wdata[4])))
    enable_d  = load ? wdata4_kept : enable, with load = rst | write_enable
    level_d   = level_old | (status & enable & ~rst)
    rdata4_d  = rdata4_old | (read_status & status) | (read_enable & enable)
 
-The two read terms and ``rdata4_old`` exclude each other by address,
-because the old read path returns 0 in bit 4 for both registers, so two
-XOR2 gates serve as their OR. The table gives each gate, the spare cell
+The read strobes are the existing selects of bits 3:0 of the two
+registers, each 1 only in the edge at which a read of exactly that
+register executes (executor in EXECUTE, no write, address 0x0010 or
+0x0014 in full, so register page 0 and no error). The two read terms and
+``rdata4_old`` therefore exclude each other, because the old read path
+returns 0 in bit 4 for both registers, so two XOR2 gates serve as their
+OR. The table gives each gate, the spare cell
 that it uses and its inputs. Nets in capitals are existing nets of the
 release 1.3 database, listed in the next table.
 
@@ -1289,31 +1303,34 @@ gates, and the gates that drove them now drive only the new gates.
    Name           Net        Carries                                  Found as
    ============== ========== ======================================== ===============================================
    TRG_OUT_N      _002891_   ``trg_out`` inverted                     QN of ``u_trigger.trg_out``
-   WRITE_STATUS   _048877_   write of IRQ_STATUS executing            pin B2 of the AO331 in front of
+   WRITE_STATUS   _048877_   write of 0x0010 executing                pin B2 of the AO331 in front of
                                                                       ``irq_status[0]``
    RST            net1549    synchronized core reset                  pin C of that AO331
    WDATA4         _014763_   request write data bit 4                 inverter on QN of ``request_wdata[4]``
-   LOAD           _026896_   IRQ_ENABLE write executing, or reset     enable of the clock gate of ``irq_enable``
+   LOAD           _026896_   write of 0x0014 executing, or reset      enable of the clock gate of ``irq_enable``
    WDATA4_KEPT    _028429_   write data bit 4 and no reset            D of ``control[4]``
    RST_N          net1533    synchronized core reset inverted         other input of the AND2 that drives
                                                                       ``control[4]``
-   READ_STATUS_N  _055236_   no IRQ_STATUS read executing             pin C2 beside QN of ``irq_status[1]`` in
+   READ_STATUS_N  _055236_   no read of 0x0010 executing              pin C2 beside QN of ``irq_status[1]`` in
                                                                       the read path of ``hs_rdata[1]``
-   READ_ENABLE_N  _055227_   no IRQ_ENABLE read executing             pin A2 beside QN of ``irq_enable[1]`` in
+   READ_ENABLE_N  _055227_   no read of 0x0014 executing              pin A2 beside QN of ``irq_enable[1]`` in
                                                                       the read path of ``hs_rdata[1]``
    LEVEL_OLD      _043332_   interrupt level of bits 3:0, cut         D of ``irq_level`` in release 1.3
    RDATA4_OLD     _055315_   read data bit 4 of release 1.3, cut      D of ``hs_rdata[4]`` in release 1.3
    ============== ========== ======================================== ===============================================
 
-The functions of the tapped nets were taken from the netlist by
-simulation of their cones against the register fields, and equivalence
-against the resynthesized RTL proves the whole change.
+The function of each tapped net was taken from the netlist by
+simulating its cone back to the registers, with the executor state, the
+direction and all 14 address bits driven and every other register at
+random, over 8,192 patterns. The stage checks the paths, and equivalence
+of the final netlist with the resynthesized RTL proves the functions and
+the whole change.
 
 The spare groups 0 and 1 lie 14 to 32 um from every register and gate
 that they connect to, the trigger output register included. Together
 they hold 20 gates and two flip-flops, and the change uses all four
 AO22, all four NOR2, both XOR2, two of the four inverters and both
-flip-flops. The buffers and the other inverters stay free for hold
+flip-flops, 14 of the 22 cells. The buffers and the other inverters stay free for hold
 repair. Groups 5 and 6 lie about 35 um from the register block and hold
 the same again.
 
@@ -1324,28 +1341,34 @@ lose the inputs that the change takes.
 12.4 Test status
 ----------------
 
-The two new flip-flops are in no scan chain and behind no clock gate. Of
-the 9,336 flip-flops of release 1.4, 9,334 are in the 32 chains, and
-9,075 are behind clock gates, 97.20% against 97.22% in release 1.3. The
-14 gates are controlled from scan flip-flops and observed at
-``irq_level`` and ``hs_rdata[4]``, which are scanned, but the two new
-bits can only be set and read through their function, so the faults on
-them are covered by the bench and not by scan.
+The two new flip-flops are in no scan chain and behind no clock gate. A
+spare flip-flop counts as a register once its D input is off its tie
+cell, so the checks count 9,336 flip-flops in release 1.4, of which
+9,334 are in the 32 chains and 9,075 behind clock gates, 97.20% against
+97.23% in release 1.3. The new flip-flops are unknown in a scan capture
+until a reset clears them, so the gates that read them, and the
+interrupt level's path from bits 3:0, which now passes a gate that they
+control, are tested through the function and not by scan alone.
+Stitching the two flip-flops into chains by metal (their scan enable to
+the ``scan_en`` tree, their scan input into a chain of 298) is possible,
+but it is not part of this change.
 
 12.5 The change stage
 ---------------------
 
 The change is one scripted stage, ``flow/metal_change.tcl``, on the
 final release 1.3 database. It checks every tapped net against the path
-of section 12.3, takes the spare inputs off their tie nets, connects
+of section 12.3 and that every spare that it takes is unused, takes the
+spare inputs off their tie nets, connects
 them and the new output nets, and moves the two cut D inputs to the new
 gates. It creates, removes, moves and resizes no cell, and it compares
 the cells of the result with those of its start. The changed nets lose
 their wires and are routed again incrementally. The stage then reports
 the new paths at SS and FF. Where a new path misses hold, the free spare
 buffers and inverter pairs of groups 0 and 1 are put into it, and the
-stage routes again. Releases 1.2 and 1.3 are built from unchanged
-sources and scripts.
+stage routes again, with a new net for each buffer and two for an
+inverter pair. Releases 1.2 and 1.3 are built from unchanged sources and
+scripts.
 
 The RTL, model and bench changes stand as patches in ``eco/``, which
 make applies to copies in the build folder. The patched RTL is
@@ -1365,8 +1388,8 @@ the power grid.
 
 The targets of release 1.4 are those of release 1.3 where the change
 can move them, and its cells are those of release 1.3. The allowance on
-the rerouted nets is the 27 nets of the mapping, two more for spare
-buffers put in for hold, and 11 for the router's neighbours.
+the rerouted nets is the 27 nets of the mapping, four more for spare
+cells put in for hold, and 9 for the router's neighbours.
 
 .. table:: Targets of release 1.4
 
@@ -1383,9 +1406,9 @@ buffers put in for hold, and 11 for the router's neighbours.
    core clock skew at SS          24.0 ps               at most 25 ps                           goal
    nets rerouted                  810                   at most 40                              goal
    pins and outline               equal to 1.2's        equal to release 1.3's                  LEF comparison
-   spare cells used               none of 13 groups     groups 0 and 1: 14 gates and 2          stage report
+   spare cells used               none of 13 groups     groups 0 and 1: 12 gates and 2          stage report
                                                         flip-flops
-   flip-flops in scan chains,     9,334, 97.2%          9,334 of 9,336, 97.2%                   floorplan check,
+   flip-flops in scan chains,     9,334, 97.23%         9,334 of 9,336, 97.20%                  floorplan check,
    behind clock gates                                                                           clock gating check
    standard-cell power at TT      18.60, 2.37, 11.95 mW reported against release 1.3,           power check
                                                         locked shares in force
