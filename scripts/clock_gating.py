@@ -30,6 +30,12 @@ def clock_source(netlist, net):
     return "loop"
 
 
+def tied(netlist, flop):
+    """Whether a flop's data input is on a tie cell."""
+    source = netlist.driver.get(flop.pins["D"][0])
+    return source is not None and source[0] is not None and source[0].master.startswith("TIE")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -47,12 +53,13 @@ def main():
         print(f"FAIL clock_gating: no flops in {arguments.netlist}")
         return 1
 
-    # Spare flops hold no register of the design
+    # A spare flop holds a register only once a metal change takes its data
+    # input off the tie cell
     sources = Counter()
     ungated = Counter()
     spares = 0
     for flop in flops:
-        if flop.name.startswith("spare_"):
+        if flop.name.startswith("spare_") and tied(netlist, flop):
             spares += 1
             continue
         source = clock_source(netlist, flop.pins["CLK"][0])
