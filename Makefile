@@ -97,6 +97,9 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(DESIGN)_1_3.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1_3 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k hold_change_checks || status=1; \
+	$(MAKE) metal_change || status=1; \
+	signoff run signoff/$(DESIGN)_1_4.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1_4 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k metal_change_checks || status=1; \
 	exit $$status
 
 clean:
@@ -781,6 +784,90 @@ hold_change_checks: hold_change
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Release 1.4: trigger interrupt by metal alone on the routed release 1.3 layout
+# ------------------------------------------------------------------------------
+
+.PHONY: metal_sources metal_change metal_change_checks test_metal_change
+
+# The RTL, model and bench changes are patches applied in this order to a
+# copy, whose cases are generated anew from the patched model. The patched
+# RTL is synthesized for the equivalence check, and the stage maps the
+# change onto spare cells of release 1.3's final database, which make builds
+# as released. Its sign-off configuration is signoff/$(DESIGN)_1_4.toml.
+METAL_PATCHES := eco/release_1_4/rtl.patch eco/release_1_4/model.patch eco/release_1_4/bench.patch
+METAL_BUILD   := $(BUILD)/metal_change
+METAL_SOURCE  := $(METAL_BUILD)/src
+METAL_RTL     := $(patsubst rtl/%,$(METAL_SOURCE)/rtl/%,$(RELEASE_RTL))
+METAL_SYNTH   := $(METAL_BUILD)/synth/$(DESIGN).v
+METAL_START   := $(HOLD_BUILD)/final/6_1_final.odb
+METAL_ROUTE   := $(METAL_BUILD)/route/5_3_eco.odb
+METAL_MAKE    := $(MAKE) BUILD=$(METAL_BUILD) -o $(METAL_ROUTE) -o $(METAL_BUILD)/floorplan/2_2_macros.odb
+
+INPUTS_metal_source := $(METAL_PATCHES) $(RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.py tests/*.py tests/*/*.sv)) \
+                       design.json scripts/eco_design.py
+INPUTS_metal_synth  := $(METAL_SOURCE)/patched $(SDC_FUNC) tools/synth.tcl
+INPUTS_metal_change := $(METAL_START) $(SDC_FUNC) $(SETTINGS) flow/metal_change.tcl flow/release_cells.tcl flow/misses.tcl \
+                       flow/pin_strips.tcl flow/stage_reports.tcl $(TIMING_HOOK)
+
+metal_sources: $(METAL_SOURCE)/patched
+
+$(METAL_SOURCE)/patched: $(BUILD)/hash/metal_source.sha256
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r $(ECO_COPIED) $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do \
+	  patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(METAL_SOURCE) && python3 tests/gen_cases.py > /dev/null
+	python3 scripts/eco_design.py --design $(METAL_SOURCE)/design.json --source $(METAL_SOURCE) \
+	  --output $(METAL_BUILD)/design.json
+	cd $(METAL_SOURCE) && sha256sum $(patsubst $(METAL_SOURCE)/%,%,$(METAL_RTL)) > patched
+
+$(METAL_RTL): $(METAL_SOURCE)/patched ;
+
+$(METAL_SYNTH): $(BUILD)/hash/metal_synth.sha256
+	$(call synthesize,$(METAL_BUILD)/synth,$(METAL_RTL),metal_synth)
+
+$(METAL_ROUTE): $(BUILD)/hash/metal_change.sha256
+	@mkdir -p $(@D) $(METAL_BUILD)/reports
+	$(call timed,metal_change,FLOW_IN=$(METAL_START) FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(METAL_BUILD)/reports \
+	  FLOW_TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT) flow/metal_change.tcl)
+
+# Release 1.3 is built first. Fill, GDS, picture and hand-off views come
+# from the release stages run on the changed layout, which keeps the
+# floorplan, the scan chains and every cell.
+metal_change: hold_change $(MACROS)
+	$(MAKE) $(METAL_ROUTE) $(METAL_SYNTH)
+	@mkdir -p $(METAL_BUILD)/floorplan $(METAL_BUILD)/reports
+	cp $(MACROS) $(MACROS:.odb=.def) $(METAL_BUILD)/floorplan/
+	cp $(REPORTS)/scan_chains.txt $(METAL_BUILD)/reports/
+	$(METAL_MAKE) final gds layout_picture handoff
+
+# The stage must refuse a database that it has already changed: its own
+# result, whose cut nets and spares no longer match the mapping
+test_metal_change: $(METAL_ROUTE)
+	@mkdir -p $(LOGS) $(METAL_BUILD)/test
+	@FLOW_IN=$(METAL_ROUTE) FLOW_OUT=$(METAL_BUILD)/test/5_3_eco.odb FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_REPORTS=$(METAL_BUILD)/test FLOW_TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT) flow/metal_change.tcl \
+	  > $(LOGS)/test_metal_change.log 2>&1; \
+	status=$$?; tail -2 $(LOGS)/test_metal_change.log; \
+	if [ $$status -eq 0 ] || ! grep -qE 'is already in use|is driven by' $(LOGS)/test_metal_change.log; then \
+	  echo "the metal change ran on a database that it had changed"; exit 1; fi
+	@echo "PASS test_metal_change: the stage stops on a database that it has changed"
+
+# The own checks of release 1.4 with the patched RTL and bench. Its pins and
+# outline must equal release 1.3's, and its power is reported against it.
+metal_change_checks: metal_change
+	@status=0; \
+	python3 scripts/compare_lef.py --reference $(HOLD_BUILD)/handoff/$(DESIGN).lef \
+	  --changed $(METAL_BUILD)/handoff/$(DESIGN).lef || status=1; \
+	$(MAKE) test_metal_change || status=1; \
+	$(METAL_MAKE) -k check_handoff check_handoff_sdc trial_top_timing flat_timing clock_gating hold_buffers \
+	  scan_sim reset_sim power POWER_RELEASE=1.3 \
+	  RTL="$(METAL_RTL)" BENCH_SOURCES="$(addprefix $(METAL_SOURCE)/,$(BENCH_SOURCES))" \
+	  BENCH_CASE_DIR=$(METAL_SOURCE)/tests/cases/ || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Earlier releases
 # ------------------------------------------------------------------------------
 
@@ -791,12 +878,13 @@ hold_change_checks: hold_change
 RELEASE_COMMIT_1.0 := 15a5a2cdcff7fbda602d3feccfe87049309d9fad
 RELEASE_COMMIT_1.1 := 82d20b30aa9703dc1304f8807760acb4ef36c108
 RELEASE_COMMIT_1.2 := 5a32ef78c497744e00fea799807e86c38db6eb8c
+RELEASE_COMMIT_1.3 := bb06a553b83150b14a5c5f79102b9451a4963b71
 RELEASE            ?=
 RELEASE_GOALS      ?= signoff
 RELEASE_TREE       := $(BUILD)/releases/$(RELEASE)
 
 release:
-	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then echo "name a release: make release RELEASE=1.0, 1.1 or 1.2"; exit 1; fi
+	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then echo "name a release: make release RELEASE=1.0, 1.1, 1.2 or 1.3"; exit 1; fi
 	rm -rf $(RELEASE_TREE)
 	git worktree prune
 	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))
