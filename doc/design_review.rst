@@ -249,10 +249,10 @@ lists the faults and their fixes.
    ==== ======== ============================================================ ============================================================ ==========================
    Row  Severity Failing case                                                 Fix                                                          Covered by
    ==== ======== ============================================================ ============================================================ ==========================
-   R41  high     The read strobes of bit 4 were justified by address alone.   The plan states each tapped net's function. Simulation of    sign-off ``equiv``;
-                 If they were the offset decode only, a vertex, histogram or  the cones shows the read selects are 1 only when a read of   ``trigger_irq`` reads at
-                 frame read at offset 0x10 or 0x14, a register page 1 read or exactly 0x0010 or 0x0014 executes, and equivalence of the    0x0410, 0x1010, 0x2010,
-                 a write answer would take TRIGGER into bit 4 of the read     final netlist proves the change.                             0x0110 and write answers
+   R41  high     The read strobes of bit 4 were justified by address alone.   The plan states each tapped net's function. Simulation of    sign-off ``equiv`` of
+                 If they were the offset decode only, a vertex, histogram or  the cones shows the read selects are 1 only when a read of   release 1.4; no bench case
+                 frame read at offset 0x10 or 0x14, a register page 1 read or exactly 0x0010 or 0x0014 executes, and equivalence of the
+                 a write answer would take TRIGGER into bit 4 of the read     final netlist proves the change.
                  data, and the XOR would invert real data.
    R42  medium   The two new flip-flops stay out of the scan chains, so they  None in this change, as the change request sets the flip-    none, listed as open
                  are unknown in a scan capture, and the interrupt level's     flops outside the chains. The plan states the loss and that
@@ -260,14 +260,14 @@ lists the faults and their fixes.
    R43  medium   The checks left out every flip-flop named spare, so they     A spare flip-flop counts once its D input is off its tie     clock gating check
                  would have counted 9,334 flip-flops after the change, and    cell, and the figures are 9,336 flip-flops, 97.20% against
                  97.22% was a rounding slip for 97.23%.                       97.23%.
-   R44  medium   With HOLDOFF at 0, two consecutive hit words keep trg_out at TRIGGER is set at the edge after every edge at which trg_out ``trigger_irq`` with
-                 1, and a clear at the edge after the second trigger left     is 1, and the table has a row for consecutive triggers.      consecutive triggers
+   R44  medium   With HOLDOFF at 0, two consecutive hit words keep trg_out at TRIGGER is set at the edge after every edge at which trg_out sign-off ``equiv``; no
+                 1, and a clear at the edge after the second trigger left     is 1, and the table has a row for consecutive triggers.      bench case
                  TRIGGER at 1, which "set at the edge after trg_out rises"
                  did not predict.
    R45  medium   The outcome of a read after the APB reset was "as before the A read returns the bits as the core holds them, which the    ``trigger_irq``, APB reset
                  reset", but a trigger during the reset sets TRIGGER.         APB reset does not change.                                   with a trigger
-   R46  low      The function was counted as 14 gates, and the allowance on   12 gates and two flip-flops, and an allowance of 27 nets,    goal ``nets_rerouted``
-                 rerouted nets took two cells for hold where an inverter pair four for hold cells and 9 for neighbours.
+   R46  low      The function was counted as 14 gates, and the allowance on   12 gates and two flip-flops, and an allowance of the         goal ``nets_rerouted``
+                 rerouted nets took two cells for hold where an inverter pair mapping's nets, four for hold cells and 10 for neighbours.
                  adds two nets.
    R47  low      The release probe with TRIGGER already set and its enable    The probe is made after the core reset and before CTRL is    ``trigger_irq`` release
                  clear raised apb_irq for about six APB cycles.               written, when no trigger can fire.                           probe

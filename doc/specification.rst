@@ -1278,8 +1278,8 @@ release 1.3 database, listed in the next table.
    trigger_status_n       SDFHx1    spare_0_10   D trigger_status_d, clock on its leaf
    trigger_enable_n       SDFHx1    spare_1_10   D trigger_enable_d, clock on its leaf
    trigger_clear          AO22      spare_1_8    WRITE_STATUS, WDATA4 (second pair tied low)
-   trigger_hold_n         AO22      spare_0_7    TRG_OUT_N, trigger_status_n, TRG_OUT_N, trigger_clear
-   trigger_status_d       NOR2      spare_0_5    RST, trigger_hold_n
+   trigger_kept           NOR2      spare_0_5    trigger_status_n, trigger_clear
+   trigger_status_d       AO22      spare_0_7    TRG_OUT, RST_N, trigger_kept, RST_N
    trigger_load_n         INV       spare_1_0    LOAD
    trigger_enable         INV       spare_1_1    trigger_enable_n
    trigger_enable_d       AO22      spare_1_7    LOAD, WDATA4_KEPT, trigger_load_n, trigger_enable
@@ -1293,7 +1293,10 @@ release 1.3 database, listed in the next table.
 
 The change taps the existing nets below. Each is found from a register
 of the core by the path given, and the stage stops if the database does
-not show that path. Two of them are cut: ``irq_level`` and
+not show that path. The trigger is taken after the inverter that drives
+the port buffer, whose wire passes group 0 on its way to the left edge.
+A first route that took it from the register's own output slowed
+``trg_out`` by 49 ps at SS (run R027). Two of them are cut: ``irq_level`` and
 ``hs_rdata[4]`` of the register block take their D inputs from the new
 gates, and the gates that drove them now drive only the new gates.
 
@@ -1302,10 +1305,9 @@ gates, and the gates that drove them now drive only the new gates.
    ============== ========== ======================================== ===============================================
    Name           Net        Carries                                  Found as
    ============== ========== ======================================== ===============================================
-   TRG_OUT_N      _002891_   ``trg_out`` inverted                     QN of ``u_trigger.trg_out``
+   TRG_OUT        net2367    ``trg_out``                              inverter on QN of ``u_trigger.trg_out``
    WRITE_STATUS   _048877_   write of 0x0010 executing                pin B2 of the AO331 in front of
                                                                       ``irq_status[0]``
-   RST            net1549    synchronized core reset                  pin C of that AO331
    WDATA4         _014763_   request write data bit 4                 inverter on QN of ``request_wdata[4]``
    LOAD           _026896_   write of 0x0014 executing, or reset      enable of the clock gate of ``irq_enable``
    WDATA4_KEPT    _028429_   write data bit 4 and no reset            D of ``control[4]``
@@ -1334,8 +1336,8 @@ flip-flops, 14 of the 22 cells. The buffers and the other inverters stay free fo
 repair. Groups 5 and 6 lie about 35 um from the register block and hold
 the same again.
 
-The change touches 27 nets: 14 new nets on the outputs of the spare
-cells, the 11 tapped nets, and the tie nets of groups 0 and 1, which
+The change touches 26 nets: 14 new nets on the outputs of the spare
+cells, the 10 tapped nets, and the tie nets of groups 0 and 1, which
 lose the inputs that the change takes.
 
 12.4 Test status
@@ -1388,8 +1390,8 @@ the power grid.
 
 The targets of release 1.4 are those of release 1.3 where the change
 can move them, and its cells are those of release 1.3. The allowance on
-the rerouted nets is the 27 nets of the mapping, four more for spare
-cells put in for hold, and 9 for the router's neighbours.
+the rerouted nets is the 26 nets of the mapping, four more for spare
+cells put in for hold, and 10 for the router's neighbours.
 
 .. table:: Targets of release 1.4
 

@@ -44,6 +44,8 @@ run that decided something has a record beside this table.
    R024  variant change, sign-off  +38.1     0        +5.7      0        0      11,103     r024_release_1_3_trials.rst
    R025  3a964ae sign-off, both    +38.1     0        +5.7      0        0      11,103     r025_release_1_3_record.rst
    R026  bb06a55 sign-off, both    +38.1     0        +5.7      0        0      11,103     r026_release_1_3.rst
+   R027  7ce720f change, partial   +37.3     0        +6.5      0        n/a    11,103     r027_release_1_4_first_route.rst
+   R028  bb06a55 sign-off, both    +38.1     0        +5.7      0        0      11,103     r028_release_1_3_rebuilt.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
