@@ -767,11 +767,6 @@ hold_change: $(HOLD_ROUTE) $(MACROS)
 	cp $(REPORTS)/scan_chains.txt $(HOLD_BUILD)/reports/
 	$(HOLD_MAKE) final gds layout_picture handoff
 
-# The README's picture of release 1.3, reduced in size and colours
-README_IMAGE := doc/images/$(DESIGN)_1_3.png
-
-readme_picture: hold_change
-	convert $(HOLD_BUILD)/$(DESIGN).png -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
 
 # The own checks of the changed layout. Its pins and outline must equal
 # release 1.2's, and its power is reported against release 1.2.
@@ -841,6 +836,12 @@ metal_change: hold_change $(MACROS)
 	cp $(MACROS) $(MACROS:.odb=.def) $(METAL_BUILD)/floorplan/
 	cp $(REPORTS)/scan_chains.txt $(METAL_BUILD)/reports/
 	$(METAL_MAKE) final gds layout_picture handoff
+
+# The README's picture of release 1.4, reduced in size and colours
+README_IMAGE := doc/images/$(DESIGN)_1_4.png
+
+readme_picture: metal_change
+	convert $(METAL_BUILD)/$(DESIGN).png -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
 
 # The stage must refuse a database that it has already changed: its own
 # result, whose cut nets and spares no longer match the mapping

@@ -439,3 +439,43 @@ cells stay in place, tied and unused. The table lists what changes.
    Power, full / idle / mask      18.60 / 2.37 / 11.95 mW against 18.59 / 2.37 / 11.94 mW
    alone (standard cells, TT)
    ============================== ==================================================================
+
+14 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with a trigger interrupt, made by metal alone
+on the routed release 1.3 database. Its base layers are those of release
+1.3: every cell, fill included, keeps its master and its place, so a
+chip built on release 1.3's base layers takes release 1.4 by a change of
+the metal masks. The figures of this section come from record run R029.
+
+Software sees IRQ_STATUS bit 4 (TRIGGER) and IRQ_ENABLE bit 4, described
+in interface sections 3, 5 and 6, and ``apb_irq`` rises for an enabled
+trigger as for the other interrupt bits. Earlier releases read the bits
+as 0 and ignore writes to them, so a driver that writes IRQ_ENABLE bit 4
+and reads it back after the core reset tells the releases apart. Pins,
+pin order, outline, port budgets, clocks, reset and scan ports,
+latencies, scan chains and the power grid are unchanged. The table lists
+what changes.
+
+.. table:: What release 1.4 changes for the chip
+
+   ============================== ==================================================================
+   Item                           Release 1.4 against release 1.3
+   ============================== ==================================================================
+   Registers                      TRIGGER in bit 4 of IRQ_STATUS and of IRQ_ENABLE
+   Cells                          none added, moved, resized or removed; 14 spare cells of groups 0
+                                  and 1 take part in the function, the other 129 stay tied
+   Metal                          wires and vias of 27 nets on M1 to M7 (26 of the change and one
+                                  neighbour); M8, M9 and the vias V7 and V8 unchanged
+   Scan and gating                the two new flip-flops are in no chain and behind no clock gate:
+                                  9,334 of 9,336 flip-flops in chains, 97.20% behind gates
+   Liberty view                   ``trg_out`` 7.4 ps later at SS and 3.5 ps later at FF, because
+                                  its wire now also feeds the interrupt logic; every other arc
+                                  within 0.3 ps, the view's minimum period 1.4 ps longer at SS
+   ============================== ==================================================================
+
+The two new flip-flops hold no scan state, so a scan test reaches the
+interrupt logic of the new bit only through the function, after a core
+reset has cleared it. The faults on it are covered by the block's own
+bench and not by the chip's scan patterns.

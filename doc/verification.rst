@@ -266,7 +266,8 @@ decks. The project's own scripts cover what it does not measure.
                               load, standard cells at TT; for release 1.2 full
                               load below release 1.1's 18.83 mW, idle and
                               mask-alone shares no higher than its 12.5% and
-                              65.0%; release 1.3 reported against release 1.2
+                              65.0%; releases 1.3 and 1.4 reported against the
+                              release before
    ``make clock_gating``      at least 90% of flops behind clock gates             ``tests/cases/clock_gating_bad``
    ``make hold_buffers``      at most 1,500 hold-buffer cells, reported by class,  ``tests/cases/hold_buffers_bad``, five hold
                               and at most 60,936 placed cells other than hold      buffers against a limit of four (in CI)
@@ -274,6 +275,9 @@ decks. The project's own scripts cover what it does not measure.
    ``make compare_lef``       the hand-off abstract's pins and outline equal       a copy of an abstract with one pin moved
                               release 1.1's, and release 1.3's equal release       (in CI)
                               1.2's
+   ``make metal_change``      tapped nets found on their paths from the registers, ``make test_metal_change``: the stage's
+                              spares unused, no cell added, moved, resized or      own result, which it has already changed
+                              removed, new paths within the margins
    ``make scan_sim``          a pattern shifted through every chain                a netlist with one chain cut
    ``make reset_sim``         no control output unknown after each reset, four     an output register without reset
                               states
@@ -305,7 +309,9 @@ decks. The project's own scripts cover what it does not measure.
 Each check has a ``test_`` target that runs it on its bad input and
 passes only when the check fails there. ``make hold_change_checks`` runs
 the checks of the layout on release 1.3, with the hold-buffer limit of
-1,500 and the LEF comparison against release 1.2.
+1,500 and the LEF comparison against release 1.2, and ``make
+metal_change_checks`` those of release 1.4 with the patched RTL and
+bench and the LEF comparison against release 1.3.
 
 4 Mutants
 =========
@@ -543,3 +549,76 @@ was not committed. The stage stopped on the placement padding of an
 empty list of new cells, since the change rewires one pin and adds no
 cell. With that mended, it removed one cell, routed one net again and
 moved no release cell. Its sign-off was not run.
+
+8 Release 1.4
+=============
+
+Release 1.4 adds the TRIGGER bit by a metal change, whose RTL, model and
+bench changes stand as patches in ``eco/release_1_4`` and are applied to
+a copy of the sources under ``build/metal_change/src``. The locked bench
+stays the bench of releases 1.2 and 1.3. The patched bench adds one run,
+``trigger_irq``, and changes no existing check. Its cases are generated
+from the patched model, so five existing runs (``workload``,
+``reset_trigger``, ``mask_bounds``, ``record_burst`` and ``registers``)
+now expect bit 4 of IRQ_STATUS after their triggers and of IRQ_ENABLE
+after their all-ones writes. The model's self-test gains a test of every
+row of specification section 12.2 but the consecutive triggers, and it
+fails on models with the enable mask at 0x0F, with the clear winning and
+with a pending trigger kept through the reset.
+
+The table lists what ``trigger_irq`` checks. A monitor on the ports
+follows every edge at which an access can execute, 2 to 4 ``clk`` edges
+after the first edge that follows the setup phase, and keeps the bits
+and TRIGGERS for each. A latency is dropped at its first wrong read, and
+exactly one must remain at the end of the run. This rests on every
+register access having one latency, which holds for the RTL but which
+the interface does not promise.
+
+.. table:: The run trigger_irq
+
+   ================================= ===================================================================
+   Case                              Check
+   ================================= ===================================================================
+   set in mid-traffic                a hit word in PRBS traffic sets TRIGGER and counts in TRIGGERS; a
+                                     read at edge n+2 returns 1 and one at edge n+1 returns 0
+   clear                             a write of 0x0F leaves the bit, a write of 0x10 clears it
+   clear against a trigger           34 clears swept across a trigger's phases: at edge n+1 the bit
+                                     stays, at edge n it is set again, at edge n+2 it clears; the run
+                                     fails if any of the three has no case
+   ``apb_irq``                       equal to TRIGGER and its enable once both held 4 ``apb_pclk``
+                                     cycles, rising 2 to 4 ``apb_pclk`` edges after edge n+1; the
+                                     enable cleared with the bit set, a trigger with the enable off and
+                                     enable writes beside a trigger
+   core reset alone                  four pulses of 8 to 100 cycles in traffic with both bits set, two
+                                     of them just before a trigger; both bits and ``apb_irq`` 0 after
+                                     each, the first access after each answered or refused as the
+                                     interface gives, a read during the reset refused
+   APB reset alone                   one with a trigger inside the reset and one with both bits set;
+                                     the first access after it reads IRQ_STATUS 0x14 and IRQ_ENABLE
+                                     0x10, ``apb_irq`` low in the reset and following within 4 cycles
+   release probe                     IRQ_ENABLE written 0x18 reads 0x18, and 0x08 is restored
+   ================================= ===================================================================
+
+On the patched RTL the twelve runs take 1.3 s together, the new run
+0.25 s. In four states the new run passes as well. On release 1.3's RTL
+the new run fails with 38 errors, the first at 981 ns, where the
+IRQ_ENABLE read after the write of 0x18 returns 0x08. Nine changes of
+the new logic made by hand were each caught: the clear winning, the
+status taken one edge early, the enable or the status ignoring the
+reset, either register's bit 4 reading the other's, the level ignoring
+the enable, any write clearing and no write clearing. The first two are
+caught only by the monitor.
+
+Not covered by a bench case: triggers of consecutive words with HOLDOFF
+at 0, reads of the vertex, histogram and frame regions and of register
+pages 1 to 3 at offsets 0x10 and 0x14 with TRIGGER set, an enable write
+at exactly edge n+1, the asynchronous timing of ``rst_n``, and the
+state before the first reset. The sign-off command's equivalence check
+proves the gates of the change against the patched RTL, which states
+these cases.
+
+The metal change stage checks the paths of its tapped nets and that its
+spares are unused, and ``make test_metal_change`` runs it on its own
+result, which it refuses. The clock gating check counts a spare
+flip-flop as a register once its D input is off its tie cell, and it
+still fails on its bad input.
