@@ -1184,10 +1184,10 @@ pin order, outline, port budgets and latencies stay as they are.
 -------------
 
 IRQ_STATUS bit 4 (TRIGGER) is set at the edge after every edge at which
-``trg_out`` is 1, that is one edge after the TRIGGERS counter counts each
-trigger, and cleared by writing 1 to it, and IRQ_ENABLE bit 4 enables it into ``apb_irq``
-under the rule of interface section 7. Both read back at their
-addresses. A trigger at the edge of a clear wins, as for the other bits.
+``trg_out`` is 1, one edge after the TRIGGERS counter counts each
+trigger, and a write of 1 clears it. IRQ_ENABLE bit 4 enables it into
+``apb_irq`` under the rule of interface section 7. Both read back at
+their addresses. A trigger at the edge of a clear wins, as for the other bits.
 The core reset clears both bits, and the APB reset alone leaves them as
 they are.
 
@@ -1266,8 +1266,8 @@ register executes (executor in EXECUTE, no write, address 0x0010 or
 0x0014 in full, so register page 0 and no error). The two read terms and
 ``rdata4_old`` therefore exclude each other, because the old read path
 returns 0 in bit 4 for both registers, so two XOR2 gates serve as their
-OR. The table gives each gate, the spare cell
-that it uses and its inputs. Nets in capitals are existing nets of the
+OR. The table gives each gate, the spare cell that it uses and its
+inputs. Nets in capitals are existing nets of the
 release 1.3 database, listed in the next table.
 
 .. table:: Gates of the change
@@ -1293,12 +1293,13 @@ release 1.3 database, listed in the next table.
 
 The change taps the existing nets below. Each is found from a register
 of the core by the path given, and the stage stops if the database does
-not show that path. The trigger is taken after the inverter that drives
-the port buffer, whose wire passes group 0 on its way to the left edge.
-A first route that took it from the register's own output slowed
-``trg_out`` by 49 ps at SS (run R027). Two of them are cut: ``irq_level`` and
+not show that path. Two of them are cut: ``irq_level`` and
 ``hs_rdata[4]`` of the register block take their D inputs from the new
-gates, and the gates that drove them now drive only the new gates.
+gates, and the gates that drove them now drive only the new gates. The
+trigger is taken after the inverter that drives the port buffer, whose
+wire passes group 0 on its way to the left edge. A first route that took
+it from the register's own output slowed ``trg_out`` by 49 ps at SS
+(run R027).
 
 .. table:: Existing nets that the change taps
 
@@ -1361,16 +1362,17 @@ but it is not part of this change.
 The change is one scripted stage, ``flow/metal_change.tcl``, on the
 final release 1.3 database. It checks every tapped net against the path
 of section 12.3 and that every spare that it takes is unused, takes the
-spare inputs off their tie nets, connects
-them and the new output nets, and moves the two cut D inputs to the new
-gates. It creates, removes, moves and resizes no cell, and it compares
-the cells of the result with those of its start. The changed nets lose
-their wires and are routed again incrementally. The stage then reports
-the new paths at SS and FF. Where a new path misses hold, the free spare
-buffers and inverter pairs of groups 0 and 1 are put into it, and the
-stage routes again, with a new net for each buffer and two for an
-inverter pair. Releases 1.2 and 1.3 are built from unchanged sources and
-scripts.
+spare inputs off their tie nets, connects them and the new output nets,
+and moves the two cut D inputs to the new gates. It creates, removes,
+moves and resizes no cell, and it compares the cells of the result with
+those of its start. The changed nets lose their wires and are routed
+again incrementally. The stage then reports the new paths at SS and FF
+and stops if one of them is below the hold margin of 5 ps or the routed
+setup margin of 20 ps. A new path that missed hold would take the free
+spare buffers and inverter pairs of groups 0 and 1, with a new net for
+each buffer and two for an inverter pair. None was needed: the new
+paths keep 42 ps of hold at FF (run R027). Releases 1.2 and 1.3 are
+built from unchanged sources and scripts.
 
 The RTL, model and bench changes stand as patches in ``eco/``, which
 make applies to copies in the build folder. The patched RTL is
