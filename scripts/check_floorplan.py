@@ -302,6 +302,12 @@ class Netlist:
         return None
 
 
+def in_use(netlist, flop):
+    """Whether a spare flop's data input is driven by other than its tie cell."""
+    source = netlist.driver.get(netlist.net_of.get((flop, "D")))
+    return source is not None and source[0] != "PIN" and not netlist.master(source[0]).startswith("TIE")
+
+
 def trace_chains(netlist, design):
     """Each chain from scan_in[k] to scan_out[k], as its list of flops."""
     chains = {}
@@ -472,8 +478,13 @@ def main():
                     f"{min(lengths, default=0)} to {max(lengths, default=0)} flops, limit {CHAIN_LIMIT}")
     unended = [chain for chain, (_, ending) in chains.items() if ending != f"scan_out[{chain}]"]
     failures.report(not unended, "chain ends", f"{len(unended)} chains that do not reach their scan output {unended[:4]}")
+    # A spare flop whose data input a metal change took off its tie cell holds
+    # a register outside the chains
+    used = sum(1 for name, component in design["components"].items()
+               if SCAN_FLOP.match(component["master"]) and name.startswith("spare_") and in_use(netlist, name))
     failures.report(len(chained) == len(set(chained)) == len(flops), "chain cover",
-                    f"{len(set(chained))} of {len(flops)} scan flops in chains, {spares} spare flops outside")
+                    f"{len(set(chained))} of {len(flops) + used} scan flops in chains, {spares} spare flops outside, "
+                    f"{used} of them in use")
     mixed = []
     domains = defaultdict(int)
     for chain, (flop_list, _) in sorted(chains.items()):
