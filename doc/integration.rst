@@ -464,15 +464,19 @@ what changes.
    Item                           Release 1.4 against release 1.3
    ============================== ==================================================================
    Registers                      TRIGGER in bit 4 of IRQ_STATUS and of IRQ_ENABLE
-   Cells                          none added, moved, resized or removed; 14 spare cells of groups 0
+   Cells                          none added, moved, resized or removed. 14 spare cells of groups 0
                                   and 1 take part in the function, the other 129 stay tied
    Metal                          wires and vias of 27 nets on M1 to M7 (26 of the change and one
-                                  neighbour); M8, M9 and the vias V7 and V8 unchanged
+                                  neighbour). M8, M9 and the vias V7 and V8 are unchanged
    Scan and gating                the two new flip-flops are in no chain and behind no clock gate:
                                   9,334 of 9,336 flip-flops in chains, 97.20% behind gates
    Liberty view                   ``trg_out`` 7.4 ps later at SS and 3.5 ps later at FF, because
-                                  its wire now also feeds the interrupt logic; every other arc
+                                  its wire now also feeds the interrupt logic. Every other arc
                                   within 0.3 ps, the view's minimum period 1.4 ps longer at SS
+   Internal timing                hold at FF +6.5 ps against +5.7 ps and at SS +19.1 ps as before,
+                                  setup at SS +37.3 ps against +38.1 ps, core clock skew 24.0 ps
+   Power, full / idle / mask      18.60 / 2.37 / 11.95 mW, as release 1.3
+   alone (standard cells, TT)
    ============================== ==================================================================
 
 The two new flip-flops hold no scan state, so a scan test reaches the

@@ -46,6 +46,7 @@ run that decided something has a record beside this table.
    R026  bb06a55 sign-off, both    +38.1     0        +5.7      0        0      11,103     r026_release_1_3.rst
    R027  7ce720f change, partial   +37.3     0        +6.5      0        n/a    11,103     r027_release_1_4_first_route.rst
    R028  bb06a55 sign-off, both    +38.1     0        +5.7      0        0      11,103     r028_release_1_3_rebuilt.rst
+   R029  1d1219b sign-off, three   +37.3     0        +6.5      0        0      11,103     r029_release_1_4_record.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
@@ -73,4 +74,5 @@ activity over each load's window, standard cells only.
    P012  d534407 routed, R020       18.66     12.9%    64.7%        r020_release_1_2_first.rst
    P013  f0d4336 routed, R021       18.59     12.8%    64.2%        r021_release_1_2_record.rst
    P014  3a964ae routed, R025       18.60     12.8%    64.2%        r025_release_1_3_record.rst
+   P015  1d1219b routed, R029       18.60     12.8%    64.2%        r029_release_1_4_record.rst
    ===== ======= ================== ========= ======== ============ ========================

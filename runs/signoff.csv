@@ -62,3 +62,24 @@ trigger_engine_1_3,setup_slack_ns,0.038133
 trigger_engine_1_3,synth_cells,58617
 trigger_engine_1_3,timed_endpoints,41162
 trigger_engine_1_3,wire_length_um,395217
+trigger_engine_1_4,bench_crossings_dropped,0
+trigger_engine_1_4,bench_cycles_per_bin_update,32
+trigger_engine_1_4,bench_load_begin_ns,1224.3
+trigger_engine_1_4,bench_load_end_ns,3200.4
+trigger_engine_1_4,bench_loop_latency_cycles,11
+trigger_engine_1_4,bench_points_per_cycle,16
+trigger_engine_1_4,bench_points_untested,0
+trigger_engine_1_4,bench_trigger_latency_cycles,10
+trigger_engine_1_4,cell_area_um2,9614.99
+trigger_engine_1_4,core_area_um2,25124.1
+trigger_engine_1_4,die_area_um2,25828
+trigger_engine_1_4,excepted_endpoints,328
+trigger_engine_1_4,exceptions,14
+trigger_engine_1_4,hold_slack_ns,0.006528
+trigger_engine_1_4,max_delays_ns,0.941
+trigger_engine_1_4,period_ns,0.941
+trigger_engine_1_4,power_mw,52.5712
+trigger_engine_1_4,setup_slack_ns,0.037268
+trigger_engine_1_4,synth_cells,58440
+trigger_engine_1_4,timed_endpoints,41166
+trigger_engine_1_4,wire_length_um,395605
