@@ -447,7 +447,9 @@ Release 1.4 is release 1.3 with a trigger interrupt, made by metal alone
 on the routed release 1.3 database. Its base layers are those of release
 1.3: every cell, fill included, keeps its master and its place, so a
 chip built on release 1.3's base layers takes release 1.4 by a change of
-the metal masks. The figures of this section come from record run R029.
+the metal masks. Release 1.4 is commit ``32df4a4``, and the figures of
+this section come from its record run R029, which its release run R030
+repeated byte for byte.
 
 Software sees IRQ_STATUS bit 4 (TRIGGER) and IRQ_ENABLE bit 4, described
 in interface sections 3, 5 and 6, and ``apb_irq`` rises for an enabled

@@ -47,6 +47,7 @@ run that decided something has a record beside this table.
    R027  7ce720f change, partial   +37.3     0        +6.5      0        n/a    11,103     r027_release_1_4_first_route.rst
    R028  bb06a55 sign-off, both    +38.1     0        +5.7      0        0      11,103     r028_release_1_3_rebuilt.rst
    R029  1d1219b sign-off, three   +37.3     0        +6.5      0        0      11,103     r029_release_1_4_record.rst
+   R030  32df4a4 sign-off, three   +37.3     0        +6.5      0        0      11,103     r030_release_1_4.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

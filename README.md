@@ -21,7 +21,7 @@ Five releases stand, each with its commit and release run:
 | 1.1 | hit counters added by a functional change on the routed 1.0 layout | `82d20b3` | R018 |
 | 1.2 | the function of 1.1 from the sources, a full-layer re-spin with the pins, outline, budgets and latencies of 1.1, and a fraction of its hold buffers and clock skew | `5a32ef7` | R022 |
 | 1.3 | release 1.2 with 5 ps of hold margin, restored by a timing change on its routed layout after flat timing of every endpoint at a trial top | `bb06a55` | R026 |
-| 1.4 | release 1.3 with a trigger interrupt (IRQ_STATUS and IRQ_ENABLE bit 4), made by metal alone on the spare cells of its routed layout | named after its release run | record run R029 |
+| 1.4 | release 1.3 with a trigger interrupt (IRQ_STATUS and IRQ_ENABLE bit 4), made by metal alone on the spare cells of its routed layout | `32df4a4` | R030 |
 
 ![Routed layout of release 1.4](doc/images/trigger_engine_1_4.png)
 
@@ -38,7 +38,8 @@ release run R022 repeated byte for byte on commit `5a32ef7` from a clean
 checkout, release 1.3 figures from its record run R025 on commit
 `3a964ae`, which its release run R026 repeated byte for byte on commit
 `bb06a55`, and release 1.4 figures from its record run R029 on commit
-`1d1219b`. Power figures are standard cells at TT from the bench's
+`1d1219b`, which its release run R030 repeated byte for byte on commit
+`32df4a4`. Power figures are standard cells at TT from the bench's
 activity on each layout.
 
 | Target | Limit | 1.0 (R016) | 1.1 (R017) | 1.2 (R021) | 1.3 (R025) | 1.4 (R029) | Source |
@@ -101,8 +102,8 @@ configurations in runs R025 and R026, with every own check passing in
 R026 but the power items below, and rebuilt from its commit by `make
 release RELEASE=1.3` in run R028. Release 1.4, the trigger interrupt by
 metal alone on the spare cells of the routed release 1.3 layout: SIGNOFF
-PASS for the three configurations in record run R029, with every own
-check passing but the mask-alone power.
+PASS for the three configurations in runs R029 and R030, with every own
+check passing in R030 but the mask-alone power.
 
 Open, so no release is **signed off**:
 
