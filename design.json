@@ -85,7 +85,8 @@
       "+test=reset_trigger",
       "+test=mask_bounds",
       "+test=record_burst",
-      "+test=registers"
+      "+test=registers",
+      "+test=trigger_irq"
     ]
   },
   "spec": "doc/specification.rst",

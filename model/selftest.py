@@ -18,6 +18,8 @@ from .trigger_engine_model import TriggerEngineModel
 CTRL          = 0x004
 CMD           = 0x008
 STATUS        = 0x00C
+IRQ_STATUS    = 0x010
+IRQ_ENABLE    = 0x014
 THRESHOLD     = 0x018
 NCO_FREQ      = 0x01C
 LOOP_GAIN     = 0x020
@@ -52,6 +54,10 @@ HIST_EN  = 4
 SPEC_EN  = 8
 REC_EN   = 16
 SYNC_NCO = 32
+
+# IRQ bits
+ARM_DONE = 4
+TRIGGER  = 16
 
 DONE       = 4
 EDGE_RISE  = 0.3
@@ -752,6 +758,108 @@ def test_r13_reset_timing():
 
 
 # ----------------------------------------------------------------------------
+# Trigger interrupt of release 1.4
+# ----------------------------------------------------------------------------
+
+# A hit word's trigger leaves at the tenth edge after the word's own edge
+TRIGGER_EDGE = 10
+
+
+def hit_word(harness):
+    """One hit word and idle words up to the edge before its trigger."""
+    harness.step([5] * 8)
+    harness.idle_cycles(TRIGGER_EDGE - 1)
+
+
+def trigger_bit(harness):
+    return harness.read(IRQ_STATUS) & TRIGGER
+
+
+def test_trigger_interrupt():
+    harness = Harness()
+    model = harness.model
+    hit_setup(harness, record=False)
+    harness.step(valid=0, sync=1)
+    assert trigger_bit(harness) == 0 and harness.read(IRQ_ENABLE) == 0
+
+    # Release detection: bit 4 of IRQ_ENABLE reads back, then the old value again
+    harness.write(IRQ_ENABLE, ARM_DONE)
+    harness.write(IRQ_ENABLE, ARM_DONE | TRIGGER)
+    assert harness.read(IRQ_ENABLE) == ARM_DONE | TRIGGER
+    harness.write(IRQ_ENABLE, ARM_DONE)
+    assert harness.read(IRQ_ENABLE) == ARM_DONE
+    harness.write(IRQ_ENABLE, TRIGGER)
+
+    # Trigger at edge n: TRIGGERS reads it at n + 1, TRIGGER only at n + 2
+    triggers = harness.read(TRIGGERS)
+    hit_word(harness)
+    assert harness.step(valid=0)["trg_out"] == 1
+    assert trigger_bit(harness) == 0 and harness.read(TRIGGERS) == triggers + 1
+    assert model.state()["irq"] == 0
+    harness.step(valid=0)
+    assert trigger_bit(harness) == TRIGGER and model.state()["irq"] == 1
+
+    # A write of 0 leaves the bit, a write of 1 clears it
+    harness.write(IRQ_STATUS, 0xF)
+    harness.step(valid=0)
+    assert trigger_bit(harness) == TRIGGER
+    harness.write(IRQ_STATUS, TRIGGER)
+    harness.step(valid=0)
+    assert trigger_bit(harness) == 0 and model.state()["irq"] == 0
+
+    # Clear executing at edge n + 1: the trigger wins
+    hit_word(harness)
+    assert harness.step(valid=0)["trg_out"] == 1
+    harness.write(IRQ_STATUS, TRIGGER)
+    harness.step(valid=0)
+    assert trigger_bit(harness) == TRIGGER
+
+    # Clear executing at edge n + 2 clears it
+    hit_word(harness)
+    assert harness.step(valid=0)["trg_out"] == 1
+    harness.step(valid=0)
+    harness.write(IRQ_STATUS, TRIGGER)
+    harness.step(valid=0)
+    assert trigger_bit(harness) == 0
+
+    # Clear executing at edge n: 0 after edge n, set again at edge n + 1
+    hit_word(harness)
+    harness.write(IRQ_STATUS, TRIGGER)
+    assert harness.step(valid=0)["trg_out"] == 1
+    assert trigger_bit(harness) == 0
+    harness.step(valid=0)
+    assert trigger_bit(harness) == TRIGGER
+
+    # Enable cleared while the bit is set: the level falls, the bit stays
+    harness.write(IRQ_ENABLE, 0)
+    harness.step(valid=0)
+    assert model.state()["irq"] == 0 and trigger_bit(harness) == TRIGGER
+    harness.write(IRQ_ENABLE, TRIGGER)
+    harness.step(valid=0)
+    assert model.state()["irq"] == 1
+
+    # Core reset clears both bits
+    for _ in range(4):
+        model.cycle(0, [0] * 8, 0, 0, 1)
+    for _ in range(4):
+        model.cycle(1, [0] * 8, 0, 0, 1)
+    assert harness.read(IRQ_STATUS) == 0 and harness.read(IRQ_ENABLE) == 0
+    assert model.state()["irq"] == 0
+
+    # A trigger one edge before the reset acts is cleared by it
+    hit_setup(harness, record=False)
+    harness.write(IRQ_ENABLE, TRIGGER)
+    harness.step(valid=0, sync=1)
+    harness.step([5] * 8)
+    outputs = [harness.step(valid=0) for _ in range(TRIGGER_EDGE - 3)]
+    outputs += [model.cycle(0, [0] * 8, 0, 0, 1) for _ in range(6)]
+    assert [result["trg_out"] for result in outputs] == [0] * (TRIGGER_EDGE - 1) + [1] + [0] * 3
+    for _ in range(4):
+        model.cycle(1, [0] * 8, 0, 0, 1)
+    assert harness.read(IRQ_STATUS) == 0 and harness.read(IRQ_ENABLE) == 0
+
+
+# ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------
 
@@ -778,6 +886,7 @@ TESTS = [
     test_holdoff,
     test_hit_counters,
     test_r13_reset_timing,
+    test_trigger_interrupt,
 ]
 
 

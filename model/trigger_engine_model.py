@@ -35,7 +35,7 @@ HITS_LOWER  = 0x0A4
 # offset: (reset value, writable bits)
 SETTINGS = {
     CTRL:       (0x00000020, 0x0000003F),
-    IRQ_ENABLE: (0x00000000, 0x0000000F),
+    IRQ_ENABLE: (0x00000000, 0x0000001F),
     THRESHOLD:  (0x00000000, 0x01FF03FF),
     NCO_FREQ:   (0x003C3C3C, 0x00FFFFFF),
     LOOP_GAIN:  (0x00000D05, 0x00001F0F),
@@ -56,6 +56,7 @@ RECORD_DONE    = 1
 SPEC_DONE      = 2
 ARM_DONE       = 4
 REC_DROP       = 8
+TRIGGER        = 16
 
 # Memory regions
 VERTEX_BASE    = 0x0400
@@ -178,6 +179,7 @@ class TriggerEngineModel:
         self.current = None
         self.timestamp = 0
         self.last_word = None
+        self.trigger_seen = 0
 
     # ------------------------------------------------------------------------
     # Clock edge
@@ -198,6 +200,11 @@ class TriggerEngineModel:
                 self.core_reset()
             return {"trg_out": 0, "trg_rec_valid": 0, "trg_rec_data": 0}
         self.in_reset = False
+
+        # TRIGGER is set at the edge after trg_out rises, after any clear
+        # executed at that edge, so the trigger wins
+        if self.trigger_seen:
+            self.counters.interrupts |= TRIGGER
 
         # Each word keeps the settings of its capture edge, so a write applies
         # to words captured from the edge that executes it.
@@ -265,6 +272,7 @@ class TriggerEngineModel:
                 counters.spectrum_done = False
                 counters.interrupts |= SPEC_DONE
 
+        self.trigger_seen = trigger
         return {"trg_out": trigger,
                 "trg_rec_valid": trigger_unit.output_valid,
                 "trg_rec_data": trigger_unit.output_data if trigger_unit.output_valid else 0}

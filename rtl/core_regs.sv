@@ -61,6 +61,7 @@ module core_regs
   input  logic [1:0]  ev_bin_updates,
   input  logic        ev_hit_word,
   input  logic        ev_trigger,
+  input  logic        trg_out,
   input  logic        ev_rec_written,
   input  logic        ev_rec_dropped,
   input  logic [13:0] ev_tie_sum,
@@ -453,13 +454,15 @@ module core_regs
   // Interrupt
   // --------------------------------------------------------------------------
 
-  logic [3:0] irq_status;
-  logic [3:0] irq_enable;
-  logic [3:0] irq_events;
-  logic [3:0] irq_clear;
+  logic [4:0] irq_status;
+  logic [4:0] irq_enable;
+  logic [4:0] irq_events;
+  logic [4:0] irq_clear;
 
-  assign irq_events = {ev_rec_dropped, ev_arm_done, ev_spec_done, ev_record_done};
-  assign irq_clear  = (register_write & (offset == IRQ_STATUS)) ? request_wdata[3:0] : 4'h0;
+  // TRIGGER is set after every edge with trg_out high, so consecutive
+  // triggers each set it again
+  assign irq_events = {trg_out, ev_rec_dropped, ev_arm_done, ev_spec_done, ev_record_done};
+  assign irq_clear  = (register_write & (offset == IRQ_STATUS)) ? request_wdata[4:0] : 5'h00;
 
   // A new event wins over its clear
   always_ff @(posedge clk) begin
@@ -471,7 +474,7 @@ module core_regs
       irq_status <= (irq_status & ~irq_clear) | irq_events;
       irq_level  <= |(irq_status & irq_enable);
       if (register_write & (offset == IRQ_ENABLE)) begin
-        irq_enable <= request_wdata[3:0];
+        irq_enable <= request_wdata[4:0];
       end
     end
   end
@@ -549,8 +552,8 @@ module core_regs
       CTRL:          register_data = {26'd0, control};
       CMD:           register_data = '0;
       STATUS:        register_data = {23'd0, 1'b1, armed, arming, frame_front, frame_valid, finish_busy, rec_state};
-      IRQ_STATUS:    register_data = {28'd0, irq_status};
-      IRQ_ENABLE:    register_data = {28'd0, irq_enable};
+      IRQ_STATUS:    register_data = {27'd0, irq_status};
+      IRQ_ENABLE:    register_data = {27'd0, irq_enable};
       THRESHOLD:     register_data = {7'd0, cfg_hyst, 6'd0, cfg_thr};
       NCO_FREQ:      register_data = {8'd0, cfg_nco_freq};
       LOOP_GAIN:     register_data = {19'd0, cfg_ki, 4'd0, cfg_kp};

@@ -254,6 +254,7 @@ module trigger_engine
     .ev_bin_updates   (ev_bin_updates),
     .ev_hit_word      (ev_hit_word),
     .ev_trigger       (ev_trigger),
+    .trg_out          (trg_out),
     .ev_rec_written   (ev_rec_written),
     .ev_rec_dropped   (ev_rec_dropped),
     .ev_tie_sum       (ev_tie_sum),

@@ -96,6 +96,7 @@ RECORD_DONE = 0x1
 SPEC_DONE   = 0x2
 ARM_DONE    = 0x4
 REC_DROP    = 0x8
+TRIGGER     = 0x10
 
 # STATUS fields
 STATE_MASK  = 0x07
@@ -1958,6 +1959,224 @@ def exact_midpoints(outcome):
 
 
 # ----------------------------------------------------------------------------
+# Trigger interrupt
+# ----------------------------------------------------------------------------
+
+# Reads whose TRIGGER bit depends on the edge at which they execute compare
+# the other bits here. The bench checks the bit at the exact edge.
+BESIDE_TRIGGER = 0xFFFFFFFF & ~TRIGGER
+
+# Trials of a sweep. Each one adds a word ahead of the access, which moves
+# the access by 941 ps against apb_pclk.
+PHASE_TRIALS = 17
+
+# Words from an access's tag to the hit word. With these the trigger falls
+# from about five edges before to five edges after the access's execution.
+TRIAL_LEADS = (3, 4)
+
+# Words after the hit word, which hold the next access until the trigger is out
+TRIAL_TAIL = 24
+
+
+def hit(s, wave):
+    """Traffic up to and including one word with a sample above the upper band."""
+    while True:
+        samples = wave.word()
+        changed = glitch(samples, "upper")
+        if changed is not None:
+            s.add(changed)
+            return s.cursor - 1
+        s.add(samples)
+
+
+def trigger_setup(s):
+    """Bands alone at +/-420, so only a word with a glitch hits."""
+    s.configure([(THRESHOLD, threshold(0, 40)), (MASK_CTRL, UPPER | LOWER), (HOLDOFF, 4),
+                 (CTRL, MASK_EN | CDR_EN | REC_EN | SYNC_NCO)])
+    s.arm()
+
+
+def resume(s):
+    """Stall until every operation has ended, then restart the words.
+
+    The stall's length differs between the model's timelines and the bench,
+    so the word before the restart must be invalid in both.
+    """
+    s.barrier()
+    s.idle(1, sync_first=True)
+
+
+def phase_trial(s, wave, trial, access, lead=TRIAL_LEADS[0]):
+    """An access tagged a few words before a hit word, after a stall that
+    ends on an apb_pclk edge and one more word for each trial; returns the
+    hit word's step."""
+    resume(s)
+    s.traffic(wave, 4 + trial)
+    access(s)
+    s.traffic(wave, lead)
+    step = hit(s, wave)
+    s.traffic(wave, TRIAL_TAIL)
+    return step
+
+
+def run_trigger_irq():
+    """IRQ_STATUS and IRQ_ENABLE bit 4 against triggers, clears and resets."""
+    s = Scenario("trigger_irq")
+    wave = Signal(4.0, seed=97)
+    hits = []
+
+    # Reset values and release detection
+    eye_mask(s)
+    read_all(s, (IRQ_STATUS, IRQ_ENABLE))
+    s.write(IRQ_ENABLE, REC_DROP)
+    s.write(IRQ_ENABLE, REC_DROP | TRIGGER)
+    detected = s.read(IRQ_ENABLE)
+    s.write(IRQ_ENABLE, REC_DROP)
+    restored = s.read(IRQ_ENABLE)
+    s.write(IRQ_ENABLE, 0)
+    trigger_setup(s)
+
+    # Set by a trigger in traffic, kept by a write of 0 and cleared by a write of 1
+    s.traffic(wave, 60, sync_first=True)
+    hits.append(hit(s, wave))
+    s.traffic(wave, 20)
+    first_set = s.read(IRQ_STATUS)
+    s.read(TRIGGERS)
+    s.write(IRQ_STATUS, 0xF)
+    kept = s.read(IRQ_STATUS)
+    s.write(IRQ_STATUS, TRIGGER)
+    cleared = s.read(IRQ_STATUS)
+    s.traffic(wave, 300)
+
+    # Clears, reads and counter reads around a trigger at every phase
+    trials = [(lead, trial) for lead in TRIAL_LEADS for trial in range(PHASE_TRIALS)]
+    for lead, trial in trials:
+        hits.append(phase_trial(s, wave, trial, lambda s: s.write(IRQ_STATUS, TRIGGER), lead))
+        s.read(IRQ_STATUS, mask=BESIDE_TRIGGER)
+    for lead, trial in trials:
+        s.write(IRQ_STATUS, TRIGGER)
+        hits.append(phase_trial(s, wave, trial, lambda s: s.read(IRQ_STATUS, mask=BESIDE_TRIGGER), lead))
+    for lead, trial in trials:
+        hits.append(phase_trial(s, wave, trial, lambda s: s.read(TRIGGERS, mask=0), lead))
+    s.read(TRIGGERS)
+
+    # Enable writes around a trigger at every phase, with TRIGGER clear
+    for trial in range(PHASE_TRIALS // 2):
+        s.write(IRQ_STATUS, TRIGGER)
+        s.write(IRQ_ENABLE, 0)
+        hits.append(phase_trial(s, wave, 2 * trial, lambda s: s.write(IRQ_ENABLE, TRIGGER)))
+        check_irq(s)
+    s.write(IRQ_STATUS, TRIGGER)
+    check_irq(s)
+
+    # apb_irq from a trigger with the enable set, then the clear
+    for trial in range(PHASE_TRIALS // 2):
+        resume(s)
+        s.traffic(wave, 8 + 2 * trial)
+        hits.append(hit(s, wave))
+        s.traffic(wave, 30)
+        check_irq(s)
+        s.write(IRQ_STATUS, TRIGGER)
+        check_irq(s)
+
+    # Enable cleared and set again while TRIGGER is set
+    resume(s)
+    s.traffic(wave, 10)
+    hits.append(hit(s, wave))
+    s.traffic(wave, 30)
+    check_irq(s)
+    s.write(IRQ_ENABLE, 0)
+    check_irq(s)
+    held = s.read(IRQ_STATUS)
+    s.traffic(wave, 150)
+    resume(s)
+    s.traffic(wave, 10)
+    hits.append(hit(s, wave))
+    s.traffic(wave, 30)
+    check_irq(s)
+    s.write(IRQ_ENABLE, TRIGGER)
+    check_irq(s)
+    s.traffic(wave, 150)
+
+    # Core reset alone in traffic with both bits set, and the first access
+    # after it; rst_n falls one or two words before a trigger, which fires
+    resets = []
+    for length, offset, lead in CORE_RESETS:
+        resume(s)
+        s.traffic(wave, 10)
+        s.write(IRQ_ENABLE, TRIGGER)
+        hits.append(hit(s, wave))
+        s.traffic(wave, 60)
+        check_irq(s)
+        resume(s)
+        s.traffic(wave, 10)
+        if lead:
+            trigger = hit(s, wave) + TIE_STAGE
+            hits.append(trigger - TIE_STAGE)
+            s.traffic(wave, trigger - lead - s.cursor)
+            s.check("trigger %d words after rst_n falls fires" % lead,
+                    lambda o, trigger=trigger: o.trigger[trigger] == 1)
+        start = s.cursor
+        if length > 40:
+            s.read_error(IRQ_STATUS, at=start + 10)
+        for _ in range(length):
+            s.add(wave.word(), reset_n=False)
+        first, second = (IRQ_STATUS, IRQ_ENABLE) if len(resets) % 2 == 0 else (IRQ_ENABLE, IRQ_STATUS)
+        s.operation(READ_EITHER, at=start + length + offset, addr=first, expect=0, model=False)
+        s.operation(READ_EITHER, addr=second, expect=0, model=False)
+        s.traffic(wave, 4)
+        resets.append([s.read(addr) for addr in (IRQ_STATUS, IRQ_ENABLE)])
+        check_irq(s)
+        s.traffic(wave, 100)
+        s.idle(20)
+        trigger_setup(s)
+
+    # APB reset alone in traffic: a trigger inside it sets TRIGGER, and both
+    # bits keep their values; the first access after the reset reads them
+    s.write(IRQ_ENABLE, TRIGGER)
+    s.write(IRQ_STATUS, TRIGGER)
+    resume(s)
+    s.traffic(wave, 10)
+    s.operation(APB_RESET, addr=IRQ_STATUS, hold=2, length=8)
+    inside = [s.read(addr) for addr in (IRQ_STATUS, IRQ_ENABLE)]
+    check_irq(s)
+    s.traffic(wave, APB_RESET_HIT)
+    hits.append(hit(s, wave))
+    s.traffic(wave, 250)
+    resume(s)
+    s.traffic(wave, 10)
+    s.operation(APB_RESET, addr=IRQ_ENABLE, hold=2, length=6)
+    across = [s.read(addr) for addr in (IRQ_STATUS, IRQ_ENABLE)]
+    check_irq(s)
+    s.traffic(wave, 250)
+    s.idle(20)
+    read_all(s, (TRIGGERS, IRQ_STATUS, IRQ_ENABLE))
+
+    s.check("every hit word triggers once, and nothing else does",
+            lambda o: [step for step in range(len(o.trigger)) if o.trigger[step]]
+            == [step + TIE_STAGE for step in hits])
+    s.check("release detection reads bit 4 and the old value after it",
+            lambda o: s.value(o, detected) == REC_DROP | TRIGGER and s.value(o, restored) == REC_DROP)
+    s.check("set in traffic, kept by a write of 0, cleared by a write of 1",
+            lambda o: [s.value(o, read) & TRIGGER for read in (first_set, kept, cleared)]
+            == [TRIGGER, TRIGGER, 0])
+    s.check("kept while the enable is cleared", lambda o: s.value(o, held) & TRIGGER)
+    s.check("both bits 0 after each core reset",
+            lambda o: not any(s.value(o, read) & TRIGGER for reads in resets for read in reads))
+    s.check("both bits kept across each APB reset",
+            lambda o: all(s.value(o, read) & TRIGGER for read in inside + across))
+    return s
+
+
+# Core resets: cycles, first access in cycles after rst_n rises, and words
+# from the fall of rst_n to a trigger
+CORE_RESETS = ((8, 6, 2), (12, 10, 1), (100, 14, 0), (20, 18, 0))
+
+# Words from the APB reset's tag to a hit word whose trigger falls inside it
+APB_RESET_HIT = 45
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1973,6 +2192,7 @@ RUNS = {
     "mask_bounds":   run_mask_bounds,
     "record_burst":  run_record_burst,
     "registers":     run_registers,
+    "trigger_irq":   run_trigger_irq,
 }
 
 
