@@ -20,7 +20,7 @@ BENCH_SOURCES  := tb/apb_master.sv tb/record_monitor.sv tb/trigger_engine_tb.sv
 BENCH_CASES    := $(sort $(wildcard tests/cases/*.hex))
 
 BENCH_TESTS    := workload idle mask_alone cdr_lock spectrum apb_reset core_reset \
-                  reset_trigger mask_bounds record_burst registers
+                  reset_trigger mask_bounds record_burst registers trigger_irq
 
 # ----------------------------------------------------------------------------
 # Verilator
