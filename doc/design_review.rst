@@ -275,3 +275,47 @@ lists the faults and their fixes.
                  trigger, though bits 3:0 raise it too, and a trigger just    table gives the short level before the reset acts.
                  before the reset acts was not covered.
    ==== ======== ============================================================ ============================================================ ==========================
+
+8 Review of release 1.5
+=======================
+
+The plan of release 1.5 (specification section 13) was reviewed by a
+review that took no part in it and had the customer's requirements, the
+plan, the interface, the constraints of both grades and the trial
+databases of run R031. It recomputed the port budgets, the crossing
+bound, the scaled macro powers and the drop, checked the trial figures
+against the databases, and worked the hold budget, the register values
+that stand for rates, the power loads, the worst trial path and the
+interrupt bits through the plan. The table lists the faults and their
+fixes. The review read the repair to 10 ps as the repair to 8 ps, and
+row R49 gives the case as it stands.
+
+.. table:: Findings on release 1.5
+
+   ==== ======== ============================================================ ============================================================ ==========================
+   Row  Severity Failing case                                                 Fix                                                          Covered by
+   ==== ======== ============================================================ ============================================================ ==========================
+   R49  medium   The routed repair to 8 ps ended at 7.3 ps with 1,375 hold    None within the limit: a repair to 10 ps took 1,674 cells,   goals ``hold_slack_*``,
+                 cells, and the sign-off command read 5.1 ps at FF at a       and another layout took 1,554 at 8 ps (R031). The plan       hold-buffer check
+                 write-data pin of the vertex memory, 0.1 ps above the        states the thin margins of both, and they stay listed as
+                 margin of 5 ps.                                              open.
+   R50  high     NCO_FREQ's reset value and the interface's values are those  The interface gives NCO_FREQ as 2^24 rate / (16 f_clk) with  model self-test at
+                 of 1.0625 GHz. At 1.2 GHz 0x3C3C3C is 4.52 Gb/s, and the     the values of both grades, the bin frequencies and the       9.6 GS/s
+                 model's loop never locked on a 4 Gb/s PRBS at 9.6 GS/s       ratio interval of both grades, and software of the fast
+                 with it (mean TIE error 0.232 UI), where 0x355555 locked.    grade writes NCO_FREQ before a record.
+                 Bin frequencies and the ratio interval also follow the
+                 clock.
+   R51  medium   The power at 1.2 GHz reran the 8.5 GS/s cases at 833 ps, so  The fast grade's three loads are generated at 9.6 GS/s with  power check, fast grade
+                 its full load was a 4.52 Gb/s PRBS with 13% more crossings   that grade's NCO values, and the power note gives each
+                 a cycle, and the idle share was read against it.             load's bit rate.
+   R52  medium   The records' worst path (-92.1 ps) ran from trg_rec_ready    The plan names the path's cause. The RTL that sums the       R031; goal
+                 through the carry chains of the FIFO's counts, not to the    counts for both values of the ready input was built and      ``setup_slack_func_SS_ns``
+                 output buffer, and closed in the trial only with every       met timing, but its layout took 1,554 hold cells, over the
+                 cell on it swapped to SLVT.                                  limit, so the path stays closed by SLVT (+49.5 ps).
+   R53  low      The fast grade's setup goal of +10 ps gave away 10 ps of the The goal at 833 ps is +20 ps.                                goal
+                 routed stage's 20 ps, which neither grade would then hold.
+   R54  low      The plan put both interrupt flip-flops behind a clock gate   The plan states the structure as built: the status bit on    clock gating check
+                 and said trg_out carried no tap, but the status bit is       every cycle, the enable bit gated, and trg_out's net
+                 clocked every cycle and trg_out's net feeds it after the     feeding the status bit after its inverter.
+                 port's inverter.
+   ==== ======== ============================================================ ============================================================ ==========================

@@ -13,7 +13,7 @@ The ports are grouped by interface. Every port is driven by a
    ======================= ===== ======= ============ =========================================================
    Port                    Dir   Width   Clock        Description
    ======================= ===== ======= ============ =========================================================
-   ``clk``                 in    1                    core clock, 1.0625 GHz
+   ``clk``                 in    1                    core clock, 1.2 GHz (fast grade) or 1.0625 GHz
    ``rst_n``               in    1       async        core reset, active low, synchronized inside
    ``smp_data``            in    80      ``clk``      8 samples of 10 bits, sample 0 (earliest) in bits 9:0
    ``smp_valid``           in    1       ``clk``      the word's samples are valid
@@ -90,7 +90,7 @@ cleared by the core reset and by CMD.CLEAR.
                                                 4 TRIGGER (from release 1.4)
    0x014  IRQ_ENABLE       R/W    0             same bits as IRQ_STATUS
    0x018  THRESHOLD        R/W    0             9:0 thr (signed), 24:16 hyst
-   0x01C  NCO_FREQ         R/W    0x003C3C3C    23:0 nominal f (4 Gb/s: 0x3C3C3C, 2 Gb/s: 0x1E1E1E)
+   0x01C  NCO_FREQ         R/W    0x003C3C3C    23:0 nominal f in UI a point, for the grade's clock
    0x020  LOOP_GAIN        R/W    0x00000D05    3:0 kp, 12:8 ki
    0x024  HIST_CFG         R/W    3             2:0 ZOOM
    0x028  RECORD_LEN       R/W    256           15:0 windows a record
@@ -145,17 +145,35 @@ arriving. The core reset and CMD.CLEAR also clear the copies. A
 condition's hit ratio over an interval is the difference of its counter
 between two such bursts over the difference of POINTS_TESTED, both
 modulo 2^32, for bursts fewer than 2^28 tested words apart
-(about 250 ms at 16 points a cycle).
+(about 250 ms at 1.0625 GHz and 224 ms at 1.2 GHz).
 
 IRQ_STATUS bit 4 (TRIGGER) exists from release 1.4, and so does bit 4 of
 IRQ_ENABLE. TRIGGER is set at the edge after every edge at which
 ``trg_out`` is 1, so one edge after the TRIGGERS counter counts each
 trigger, and a read that executes one edge later or after returns it at
 1. Earlier releases ignore a write of the bit and read it as 0, so
-software tells release 1.4 apart by writing IRQ_ENABLE with bit 4 set
-and reading it back. The probe is made after the core reset and before
+software tells release 1.4 and later releases apart by writing
+IRQ_ENABLE with bit 4 set and reading it back. The probe is made after the core reset and before
 CTRL is written, when no trigger can fire, and the enable is written
 back to 0 after it.
+
+NCO_FREQ holds the oscillator's nominal f in UI a point, rounded from
+2^24 rate / (16 f_clk) for the bit rate and the core clock f_clk, so its
+value depends on the speed grade. The reset value stands for 4 Gb/s at
+1.0625 GHz and for 4.52 Gb/s at 1.2 GHz, so software of the 1.2 GHz
+grade writes NCO_FREQ before it starts a record. Spectrum bin b lies at
+(2b + 1) f_clk / 8192 of jitter frequency, (2b + 1) times 129.7 kHz at
+1.0625 GHz and 146.5 kHz at 1.2 GHz. The table gives NCO_FREQ for the
+bit rates of the testbench's loads.
+
+.. table:: NCO_FREQ by speed grade
+
+   ========= =============== ==============
+   Bit rate  1.0625 GHz      1.2 GHz
+   ========= =============== ==============
+   4 Gb/s    0x3C3C3C        0x355555
+   2 Gb/s    0x1E1E1E        0x1AAAAB
+   ========= =============== ==============
 
 The record states in STATUS bits 2:0 are 0 IDLE, 1 CLEAR, 2 WAIT, 3 RUN
 and 4 DONE. A CTRL or configuration change takes effect within 16 cycles

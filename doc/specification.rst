@@ -1417,3 +1417,206 @@ cells put in for hold, and 10 for the router's neighbours.
    standard-cell power at TT      18.60, 2.37, 11.95 mW reported against release 1.3,           power check
                                                         locked shares in force
    ============================== ===================== ======================================= ===================
+
+13 Release 1.5
+==============
+
+Release 1.5 is a new layout of the block from the sources, for two speed
+grades. The fast grade runs the core at 1.2 GHz (833 ps) for an analyzer
+that samples at 9.6 GS/s, and the standard grade at 1.0625 GHz (941 ps)
+as before. One layout serves both, and it is signed off at each grade's
+clock with that grade's constraints. The sources hold the function of
+release 1.4, with the trigger bit of section 12.1 written in the RTL as
+a fifth bit of IRQ_STATUS and IRQ_ENABLE. Its two flip-flops are
+ordinary scan flip-flops in the chains. The status bit is clocked every
+cycle like bits 3:0, and the enable bit sits behind the clock gate of
+IRQ_ENABLE. The net of ``trg_out`` feeds the status bit after the port's
+inverter as any fanout that the layout places, where release 1.4 tapped
+the finished wire. Pins, pin order, outline, port budgets in
+picoseconds and latencies in cycles are those of release 1.4. The stages
+of releases 1.3 and 1.4 (sections 11 and 12) stand at their release
+commits, from which make rebuilds them.
+
+13.1 Misses at 833 ps
+---------------------
+
+The trial took the sources of release 1.5 through synthesis as release
+1.4 was built (941 ps, default effort), floorplan, scan, global placement
+and scan stitching, and timed the placement at 833 ps with the fast
+grade's constraints, ideal clocks, 5% OCV and 28 ps of uncertainty (run
+R031, ``make grade_trial``). The table gives the setup ends below 0 ps by
+unit and the class of the pin that ends them, with the worst slack, which
+is what each class needs. Every end is a flip-flop's data input. No macro
+pin, scan input or clock-gate enable misses.
+
+.. table:: Setup ends below 0 ps at 833 ps on the stitched placement
+
+   ============================ ===== ======== ===============================================
+   Unit                         Ends  Worst    Worst path
+   ============================ ===== ======== ===============================================
+   records (``u_trigger``)      8     -92.1 ps ``trg_rec_ready`` through the adders of the
+                                               record counts, 15 cells
+   spectrum finish              31    -35.9 ps multiplier operand to partial product
+   mask array                   14    -31.1 ps segment register through the bound evaluator's
+                                               multiply and compare
+   clock recovery               17    -26.1 ps divider quotient to the phase product
+   interpolator                 13    -24.2 ps held sample to the midpoint sum
+   crossing dividers            7     -23.8 ps crossing to the first remainder
+   Goertzel units               27    -21.3 ps state operand to partial product
+   mask arming                  5     -17.2 ps magnitude to the divider's remainder
+   total                        122   -92.1 ps
+   ============================ ===== ======== ===============================================
+
+The placement's setup repair, which sizes cells and swaps logic cells to
+SLVT, closed every end on that placement (+24.3 ps worst). The same
+netlist then missed by 20.9 ps at global route, with the clock tree in,
+at 57 ends of the bound evaluators, whose multiply and compare synthesis
+had built for 941 ps as chains of full adders and OA332 cells.
+
+13.2 Fixes
+----------
+
+Each class is fixed at its cause, in this order:
+
+#. Synthesis runs at the fast grade's clock. It builds the evaluators'
+   multiply and compare, the multipliers and the sums for 833 ps, and the
+   layout then repairs the rest. At the default effort this takes 2.0%
+   more cell area than at 941 ps and puts the starting utilization at
+   55.1%, beyond the 2 points of margin around 53% that the floorplan
+   check allows. At high effort the area is 1.1% above that at 941 ps and
+   the utilization 54.7% (run R031).
+#. SLVT serves logic cells only. Flip-flops, clock gates and the clock
+   tree's buffers and inverters stay LVT, because an SLVT flip-flop or
+   clock cell shortens every hold path that starts at it and loads the
+   clock tree's balance, and because the trial's ends lie in data paths.
+   The repair swaps a logic cell to SLVT only where a path needs it. The
+   trial used 8.6% SLVT cells against the 28% allowed. Its cost is hold
+   and leakage: the swapped cells shorten the fast corner's hold paths.
+   The routed repair keeps the 8 ps of section 11.2 on the layout tool's
+   extraction, and took 1,375 hold cells against release 1.3's 1,489. It
+   ended at 7.3 ps, and the sign-off command then read 5.1 ps at FF at a
+   write-data pin of the vertex memory. A repair to 10 ps took 1,674 cells,
+   beyond the limit of 1,500 (run R031), so the hold margin at sign-off is
+   met with little to spare. The leakage is given by the power note.
+#. Sizing, buffering and the hold repair run at each layout stage as in
+   release 1.2, now against 833 ps.
+#. Macro and cell placement stay as in release 1.4, because no end of the
+   trial lies at a macro pin.
+#. No RTL change is made. The records' class is a port budget: the ready
+   input keeps 335 ps of the cycle (section 13.3) and enters the adders
+   of the record FIFO's two counts (``held`` and ``stored``), whose carry
+   chains took 266 ps of the 405 ps that the path spent inside the block
+   in the trial. SLVT on the path's logic cells closes it with 49.5 ps at
+   SS. Summing the counts for both values of the ready input ahead of
+   time, so that the input meets a multiplexer only, would close it
+   without SLVT and move no cycle. That RTL was built and met timing, but
+   its layout took 1,554 hold cells at the same margin, and neither a
+   different hold margin before routing nor a larger macro clock lead
+   brought it within 1,500 (run R031). The difference lies in the
+   scan-input and data classes, which move by 100 cells and more between
+   layouts, so the hold budget decides, and the change is left for a
+   release with room in it. The trigger latency stays 10 cycles and the
+   loop latency 11 cycles.
+
+The routed trial with these fixes kept 33.9 ps of setup slack at 833 ps
+and 5.1 ps of hold at FF by the sign-off command's own extraction (run
+R031).
+
+13.3 Budgets at 833 ps
+----------------------
+
+The core period of 833 ps less 28 ps of uncertainty leaves 805 ps, and
+about 680 ps of logic and wire between two registers once the slow
+corner's clock-to-output, setup and derate are taken off. The port
+budgets stay in picoseconds, so the share left inside the block shrinks
+by the 108 ps of the shorter period.
+
+.. table:: Port paths at the fast grade
+
+   ================================ ============ =========================================================
+   Path                             Budget       Left inside the block
+   ================================ ============ =========================================================
+   ``smp_*`` to the input register  330 ps       475 ps for the port buffer, the wire and setup
+   ``trg_out``, ``trg_rec_*`` out   470 ps       335 ps from the clock edge
+   ``trg_sync``, ``trg_rec_ready``  470 ps       335 ps, of which the records' ready path needs all
+   ``apb_*``                        4.0 ns       about 3.9 ns of the 8 ns APB period, as before
+   ================================ ============ =========================================================
+
+The crossings between ``clk`` and ``apb_pclk`` are bounded by one core
+period, 833 ps in the fast grade's constraints, so held data settles
+before the first synchronized edge that can take it at either grade.
+The crossing paths are short (about 140 ps at SS in the trial), so the
+tighter bound costs nothing.
+
+The other budgets follow from the trial and from release 1.4:
+
+* Hold cells: at most 1,500. The trial's 1,375 leave 125 for the
+  differences of the release layout.
+* Clock skew at SS: at most 25 ps, as in releases 1.2 to 1.4. The tree
+  is built as in release 1.2, and its skew does not depend on the period.
+* Static drop: at most 3% per rail with the macro powers scaled by
+  1.2 / 1.0625 (1.70, 2.26 and 0.57 mW). The standard cells' current
+  scales with the clock as well, so release 1.4's 1.85% becomes about
+  2.1%, and the grid of section 7.3 is kept.
+* Power: the three loads are reported at both clocks. Switching power
+  scales with the clock, so full load rises from 18.6 mW to about 21 mW
+  at 1.2 GHz, and the shares change only by the leakage, which does not
+  scale.
+
+13.4 Software at the fast grade
+-------------------------------
+
+Every rule of the interface counts clock cycles, so it holds at both
+grades, but a few register values stand for times or rates. NCO_FREQ is
+in UI a point, 2^24 rate / (16 f_clk), so the same bit rate needs a
+smaller value at 1.2 GHz, and the reset value (4 Gb/s at 1.0625 GHz)
+stands for 4.52 Gb/s there. Software of the fast grade must write
+NCO_FREQ before it starts a record. Goertzel bin b lies at
+(2b + 1) f_clk / 8192 of jitter frequency, so the bins move up by 13%
+at 1.2 GHz, and the 2^28 tested words of the hit-ratio interval last
+224 ms there. Interface section 3 gives the values of both grades.
+
+13.5 Spare cells
+----------------
+
+The 13 spare groups of section 10.6 are placed again by the same script,
+all free and tied, for a later metal-only change. The flip-flops of
+release 1.4's trigger bit are no longer spares.
+
+13.6 Targets
+------------
+
+The targets of release 1.5 are given in the table. The sign-off
+configuration of each grade holds the locked limits of that grade and
+the goals that the sign-off command reports, and the project's own
+checks hold the rest.
+
+.. table:: Targets of release 1.5
+
+   ============================== ===================== ======================================= ===================
+   Figure                         Release 1.4 (R029)    Release 1.5                             Checked by
+   ============================== ===================== ======================================= ===================
+   setup slack at SS, 833 ps      about -71 ps by       at least +20 ps, the routed stage's     goal (fast grade)
+                                  subtraction           margin (+10 ps asked)
+   setup slack at SS, 941 ps      +37.3 ps              at least +20 ps                         goal (standard)
+   hold slack at FF and SS,       +6.5 / +19.1 ps       at least +5 ps at each grade            goal
+   both modes
+   flat timing at the trial top,  no negative slack     no negative slack at either grade       flat check
+   every endpoint                 at 941 ps
+   core clock skew at SS          24.0 ps               at most 25 ps                           goal
+   hold-buffer cells              1,489                 at most 1,500                           hold-buffer check
+   SLVT share of cells            3.3%                  at most 28%                             floorplan check
+   pins and outline               equal to 1.3's        equal to release 1.4's                  LEF comparison
+   flip-flops in scan chains,     9,334 of 9,336,       every flip-flop but the spares, at      floorplan check,
+   behind clock gates             97.20%                least 90%                               clock gating check
+   static drop per rail           1.85%                 at most 3% with the scaled macro        sign-off ``ir``
+                                                        powers
+   standard-cell power at TT      18.60, 2.37,          reported at 1.2 and 1.0625 GHz, idle    power check
+                                  11.95 mW              at most 15%, mask alone listed while
+                                                        above 55%
+   trigger and loop latency       10 and 11 cycles      10 and at most 14 cycles                bench
+   ============================== ===================== ======================================= ===================
+
+Relaxed uncertainty, a hold margin taken from the locked 8 ps, a false
+or multicycle path or a setup margin given away are not used to meet
+them.
