@@ -622,3 +622,35 @@ spares are unused, and ``make test_metal_change`` runs it on its own
 result, which it refuses. The clock gating check counts a spare
 flip-flop as a register once its D input is off its tie cell, and it
 still fails on its bad input.
+
+9 Release 1.5
+=============
+
+Release 1.5 holds release 1.4's function in its sources, and its locked
+bench is release 1.4's patched bench, with ``trigger_irq`` among the
+twelve runs of every bench and netlist run. The cases are generated from
+the model with the TRIGGER bit, so the runs expect exactly what they
+expected of release 1.4. The RTL states the bit as a fifth bit of the
+interrupt registers, and the sign-off command's equivalence check proves
+the synthesized and final netlists against it.
+
+The fast grade changes no rule of the interface that counts cycles, so
+the twelve runs serve both grades at the standard grade's sample rate.
+The power of the fast grade needs loads at the bit rates of the standard
+grade's loads, so ``tests/gen_cases.py --grade fast`` writes the three
+power loads of the fast grade into ``tests/cases/fast``, generated at
+9.6 GS/s with that grade's NCO_FREQ (0x355555 for 4 Gb/s and 0x1AAAAB for
+2 Gb/s). The locked bench runs them from that folder at 0.833 ns. On the
+RTL they pass, and the workload prints 16 points a cycle, no dropped
+crossing, 32 cycles a bin update, and trigger and loop latencies of 10
+and 11 cycles.
+
+The model's self-test adds a lock test at the fast grade: a 4 Gb/s PRBS
+at 9.6 GS/s settles with 0x355555 (mean TIE 0.11, histogram peak in bin
+64), and the standard grade's reset value 0x3C3C3C does not settle there
+(mean TIE 12.7, peak in bin 94). The test fails with either value in the
+other's place and with the stimulus at the standard grade's sample rate.
+
+Not run: the other nine runs at the fast grade's sample rate, which
+would need cases of their own, and any bench run at 0.833 ns on the
+standard cases, which would stand for a higher bit rate.

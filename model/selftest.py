@@ -11,7 +11,7 @@ from fractions import Fraction
 
 from .front_end import interpolate
 from .jitter import finish, goertzel_pass
-from .stimulus import NrzStimulus, bin_frequency, nco_frequency
+from .stimulus import FAST, NrzStimulus, bin_frequency, nco_frequency
 from .trigger_engine_model import TriggerEngineModel
 
 # Registers
@@ -253,6 +253,38 @@ def test_r1_step_early():
 
 def test_r1_rate_offset():
     check_settled(loop_run(rate_ppm=200))
+
+
+# ----------------------------------------------------------------------------
+# R1 at the fast grade: 4 Gb/s sampled at 9.6 GS/s
+# ----------------------------------------------------------------------------
+
+def fast_lock_run(frequency):
+    harness = Harness()
+    harness.write(THRESHOLD, HYSTERESIS << 16)
+    harness.write(NCO_FREQ, frequency)
+    harness.write(CTRL, CDR_EN | HIST_EN | SYNC_NCO)
+    harness.write(HIST_CFG, 0)
+    harness.write(RECORD_LEN, 16)
+    stimulus = NrzStimulus(4e9, rise_sigma=EDGE_RISE, phase=0.37, grade=FAST)
+    lock(harness, stimulus, 2000)
+    harness.write(CMD, 1)
+    harness.wait_done(stimulus, 2000)
+    return harness
+
+
+def test_r1_fast_grade():
+    assert FAST.nco_frequency(4e9) == 0x355555
+    check_settled(fast_lock_run(FAST.nco_frequency(4e9)))
+
+    # The standard grade's reset value is 13% fast here and slips cycles
+    harness = fast_lock_run(0x3C3C3C)
+    try:
+        check_settled(harness)
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("settled with NCO_FREQ 0x3C3C3C at 9.6 GS/s")
 
 
 # ----------------------------------------------------------------------------
@@ -869,6 +901,7 @@ TESTS = [
     test_r1_step_late,
     test_r1_step_early,
     test_r1_rate_offset,
+    test_r1_fast_grade,
     test_r3_gaps_4g,
     test_r3_gaps_2g,
     test_r7_one_tone,

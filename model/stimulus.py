@@ -6,21 +6,48 @@
 import math
 import random
 
-CLOCK_HZ  = 1.0625e9
-SAMPLE_HZ = 8.5e9
-POINT_HZ  = 2 * SAMPLE_HZ
-SAMPLES   = 8
-REACH     = 3
+SAMPLES = 8
+REACH   = 3
 
 
-def nco_frequency(bit_rate):
-    """NCO_FREQ value for a nominal bit rate."""
-    return round((1 << 24) * bit_rate / POINT_HZ)
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+class Grade:
+    """Core clock of a speed grade and the rates that follow from it."""
+
+    def __init__(self, name, clock_hz):
+        self.name = name
+        self.clock_hz = clock_hz
+        self.sample_hz = SAMPLES * clock_hz
+        self.point_hz = 2 * self.sample_hz
+
+    def nco_frequency(self, bit_rate):
+        """NCO_FREQ value for a nominal bit rate."""
+        return round((1 << 24) * bit_rate / self.point_hz)
+
+    def bin_frequency(self, b):
+        """Frequency in Hz of Goertzel bin b."""
+        return (2 * b + 1) / 256 / 32 * self.clock_hz
 
 
-def bin_frequency(b):
-    """Frequency in Hz of Goertzel bin b."""
-    return (2 * b + 1) / 256 / 32 * CLOCK_HZ
+STANDARD = Grade("standard", 1.0625e9)
+FAST     = Grade("fast", 1.2e9)
+GRADES   = {grade.name: grade for grade in (STANDARD, FAST)}
+
+
+def nco_frequency(bit_rate, grade=STANDARD):
+    return grade.nco_frequency(bit_rate)
+
+
+def bin_frequency(b, grade=STANDARD):
+    return grade.bin_frequency(b)
+
+
+# ----------------------------------------------------------------------------
+# Signal
+# ----------------------------------------------------------------------------
 
 
 def prbs7(seed=0x7F):
@@ -37,18 +64,18 @@ class NrzStimulus:
     Times, phase and jitter are in unit intervals of the nominal bit rate, and
     a positive phase delays the edges. rise_sigma is the standard deviation of
     an edge (the 10-90% rise time is 2.56 times it). tones holds (amplitude in
-    UI, frequency in Hz, phase in radians).
+    UI, frequency in Hz, phase in radians). The grade sets the sample rate.
     """
 
     # Edges sharper than about 0.25 UI at 4 Gb/s carry more than the half-band
     # interpolator follows, and its midpoint errors then dominate the TIE.
     def __init__(self, bit_rate=4e9, amplitude=300, rise_sigma=0.3, rate_ppm=0.0,
-                 phase=0.0, tones=(), random_jitter=0.0, noise=0.0, seed=1):
+                 phase=0.0, tones=(), random_jitter=0.0, noise=0.0, seed=1, grade=STANDARD):
         self.bit_rate = bit_rate
         self.amplitude = amplitude
         self.erf_scale = rise_sigma * math.sqrt(2)
         self.bit_period = 1 / (1 + rate_ppm * 1e-6)
-        self.sample_period = bit_rate / SAMPLE_HZ
+        self.sample_period = bit_rate / grade.sample_hz
         self.phase = phase
         self.tones = [(size, frequency / bit_rate, offset) for size, frequency, offset in tones]
         self.random_jitter = random_jitter

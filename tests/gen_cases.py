@@ -18,13 +18,12 @@ from model.jitter import FINISH_CYCLES, RECORD_TAIL  # noqa: E402
 from model.trigger_engine_model import OSCILLATOR_STAGE, TIE_STAGE  # noqa: E402
 from model.front_end import HISTORY, interpolate  # noqa: E402
 from model.mask import EYE, LOWER, UPPER, breakpoints  # noqa: E402
-from model.stimulus import NrzStimulus, bin_frequency  # noqa: E402
+from model.stimulus import GRADES, STANDARD, NrzStimulus  # noqa: E402
 
 # The segment count is the design constant of the RTL package
 with open(os.path.join(ROOT, "rtl", "trigger_pkg.sv")) as package:
     SEGMENTS = int(re.search(r"SEGMENTS\s*=\s*(\d+)", package.read()).group(1))
-CASE_FOLDER = os.path.join(ROOT, "tests", "cases")
-COMMAND = "python3 tests/gen_cases.py"
+CASES = os.path.join(ROOT, "tests", "cases")
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -115,7 +114,7 @@ FRAME_BASE     = 0x2000
 IDENTIFICATION = 0x54524731
 
 # Rates
-FREQUENCY_2G = 0x1E1E1E
+NCO_RESET = 0x3C3C3C
 
 # Four UI a word: the phase of idle words stays put, whenever recovery starts
 FREQUENCY_4G25 = 0x400000
@@ -223,13 +222,56 @@ STEP_LIMIT = 65536
 # is sampled one apb_pclk cycle later, and the core executes it within 5 clk
 # cycles of that edge. Three timelines, early, middle and late, bound where
 # each operation can execute; results that differ between them are not
-# compared.
+# compared. The values are those of the standard grade.
 TIMELINES = (0, 1, 2)
-EXECUTE = (10, 16, 24)
-SETUP = (9, 13, 17)
-COMPLETE = (32, 42, 50)
-APB_CYCLE = 8.5
+STANDARD_EXECUTE = (10, 16, 24)
+STANDARD_SETUP = (9, 13, 17)
+STANDARD_COMPLETE = (32, 42, 50)
+APB_HZ = 125e6
 POLL_LIMIT = 200
+
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Grades other than the standard one get the power loads alone
+POWER_RUNS = ("workload", "idle", "mask_alone")
+
+
+def use_grade(grade):
+    """Sample rate, transfer timing and case folder of a speed grade.
+
+    apb_pclk stays at 125 MHz in every grade, so the transfer windows are
+    scaled by the core clock's ratio to the standard grade's.
+    """
+    global GRADE, APB_CYCLE, EXECUTE, SETUP, COMPLETE, CASE_FOLDER, COMMAND
+    GRADE = grade
+    APB_CYCLE = grade.clock_hz / APB_HZ
+    scale = grade.clock_hz / STANDARD.clock_hz
+    EXECUTE = tuple(round(cycles * scale) for cycles in STANDARD_EXECUTE)
+    SETUP = tuple(round(cycles * scale) for cycles in STANDARD_SETUP)
+    COMPLETE = tuple(round(cycles * scale) for cycles in STANDARD_COMPLETE)
+    if grade is STANDARD:
+        CASE_FOLDER = CASES
+        COMMAND = "python3 tests/gen_cases.py"
+    else:
+        CASE_FOLDER = os.path.join(CASES, grade.name)
+        COMMAND = "python3 tests/gen_cases.py --grade %s" % grade.name
+
+
+use_grade(STANDARD)
+
+
+def frequency(rate):
+    """NCO_FREQ for a bit rate in Gb/s at the grade's point rate."""
+    return GRADE.nco_frequency(rate * 1e9)
+
+
+def full_load_rate(s):
+    """NCO_FREQ at 4 Gb/s; the standard grade's runs keep the reset value."""
+    if frequency(4.0) != NCO_RESET:
+        s.write(NCO_FREQ, frequency(4.0))
 
 
 # ----------------------------------------------------------------------------
@@ -240,7 +282,7 @@ class Signal:
     """PRBS7 NRZ words of the model's stimulus, restartable at a word."""
 
     def __init__(self, rate, **settings):
-        self.settings = dict(bit_rate=rate * 1e9, noise=1.5, rise_sigma=0.3, **settings)
+        self.settings = dict(bit_rate=rate * 1e9, noise=1.5, rise_sigma=0.3, grade=GRADE, **settings)
         self.source = NrzStimulus(**self.settings)
 
     def restart(self, **changes):
@@ -831,6 +873,7 @@ def run_workload():
     s = Scenario("workload")
     wave = Signal(4.0, seed=11)
     eye_mask(s)
+    full_load_rate(s)
     s.configure([(THRESHOLD, threshold(0, 40)), (RECORD_LEN, 56), (IRQ_ENABLE, 0xF),
                  (CTRL, ALL_ON), (CMD, CLEAR)])
     s.operation(COUNT_START)
@@ -922,6 +965,7 @@ def run_idle():
     """Clocks running and valid low, in the workload's configuration."""
     s = Scenario("idle")
     eye_mask(s)
+    full_load_rate(s)
     s.configure([(THRESHOLD, threshold(0, 40)), (RECORD_LEN, 40), (IRQ_ENABLE, RECORD_DONE),
                  (CTRL, ALL_ON)])
     s.arm()
@@ -945,7 +989,7 @@ def run_mask_alone():
     s = Scenario("mask_alone")
     wave = Signal(2.0, seed=23)
     eye_mask(s)
-    s.configure([(THRESHOLD, threshold(-8, 120)), (NCO_FREQ, FREQUENCY_2G),
+    s.configure([(THRESHOLD, threshold(-8, 120)), (NCO_FREQ, frequency(2.0)),
                  (CTRL, MASK_EN | CDR_EN | SYNC_NCO)])
     s.arm()
     wave.restart()
@@ -1123,7 +1167,7 @@ def tones(bins, amplitude):
     result = []
     for i, b in enumerate(bins):
         x = math.pi * (2 * b + 1) / 256
-        result.append((amplitude * x / math.sin(x), bin_frequency(b), math.pi * i * i / len(bins)))
+        result.append((amplitude * x / math.sin(x), GRADE.bin_frequency(b), math.pi * i * i / len(bins)))
     return tuple(result)
 
 
@@ -1313,7 +1357,7 @@ def run_reset_trigger():
     """Core reset just before a trigger, then full load after a reset."""
     s = Scenario("reset_trigger")
     wave = Signal(2.0, seed=71)
-    mask_alone = [(THRESHOLD, threshold(0, 40)), (NCO_FREQ, FREQUENCY_2G), (HOLDOFF, 2),
+    mask_alone = [(THRESHOLD, threshold(0, 40)), (NCO_FREQ, frequency(2.0)), (HOLDOFF, 2),
                   (CTRL, MASK_EN | CDR_EN | REC_EN | SYNC_NCO)]
     eye_mask(s)
 
@@ -2217,10 +2261,19 @@ def generate(name):
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench case files from the reference model.")
     parser.add_argument("runs", nargs="*", choices=[[]] + list(RUNS), help="runs to write (default: all)")
+    parser.add_argument("--grade", choices=list(GRADES), default=STANDARD.name,
+                        help="speed grade (default: standard); another grade writes the power "
+                             "loads alone, into tests/cases/GRADE/")
     arguments = parser.parse_args()
+    grade = GRADES[arguments.grade]
+    use_grade(grade)
+    names = list(RUNS) if grade is STANDARD else list(POWER_RUNS)
+    foreign = [name for name in arguments.runs if name not in names]
+    if foreign:
+        parser.error("the %s grade has no case %s" % (grade.name, ", ".join(foreign)))
     os.makedirs(CASE_FOLDER, exist_ok=True)
     passed = True
-    for name in arguments.runs or list(RUNS):
+    for name in arguments.runs or names:
         passed &= generate(name)
     return 0 if passed else 1
 
