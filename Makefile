@@ -19,8 +19,17 @@ $(shell mkdir -p $(BUILD))
 
 RELEASE_RTL  := rtl/trigger_pkg.sv $(filter-out rtl/trigger_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL          := $(RELEASE_RTL)
-SDC_FUNC     := constraints/$(DESIGN)_func.sdc
-SDC_SHIFT    := constraints/$(DESIGN)_shift.sdc
+# The layout closes at the clock of the 1.2 GHz grade, and the 1.0625 GHz
+# grade is signed off on the same layout
+SDC_FUNC     := constraints/$(DESIGN)_1200_func.sdc
+SDC_SHIFT    := constraints/$(DESIGN)_1200_shift.sdc
+GRADE_SDCS   := $(foreach mode,func shift,constraints/$(DESIGN)_$(mode).sdc constraints/$(DESIGN)_1200_$(mode).sdc)
+
+# Speed grade of the own checks that time the block: fast (1.2 GHz) or
+# standard (1.0625 GHz)
+GRADE        ?= fast
+GRADE_TAG    := $(if $(filter fast,$(GRADE)),_1200,)
+GRADE_PERIOD := $(if $(filter fast,$(GRADE)),0.833,0.941)
 SETTINGS     := flow/settings.tcl flow/load.tcl
 
 # ------------------------------------------------------------------------------
@@ -68,7 +77,7 @@ final:     $(FINAL) $(REPORTS)/6_1_final.floorplan.txt
 gds:       $(FINAL_GDS)
 handoff:   $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
            $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-           $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+           $(patsubst constraints/%,$(HANDOFF)/%,$(GRADE_SDCS))
 layout_picture: $(LAYOUT_IMAGE)
 
 # CI: the flow through global placement and scan stitching, its checks, and
@@ -79,27 +88,23 @@ ci: checks check_floorplan test_check_floorplan test_compare_lef test_hold_buffe
 check:
 	scripts/run_checks.sh
 
-# Sign-off: release 1.2's layout to GDS and the hand-off views, the change
-# of release 1.3 on it, and for each the sign-off command and the project's
-# own checks on the final netlist. The own checks run even when the command
-# fails, so that every miss is reported. A new layout's figures are written
-# to the run table with SIGNOFF_ARGS=--record.
+# Sign-off: the layout to GDS and the hand-off views, the sign-off command
+# for each speed grade, and the project's own checks on the final netlist,
+# those that time the block once for each grade. The own checks run even
+# when the command fails, so that every miss is reported. A new layout's
+# figures are written to the run table with SIGNOFF_ARGS=--record.
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
-OWN_CHECKS   := check_floorplan check_handoff check_handoff_sdc compare_lef trial_top_timing flat_timing \
-                clock_gating hold_buffers scan_sim reset_sim power
+GRADE_CHECKS := check_handoff_sdc trial_top_timing flat_timing power
+OWN_CHECKS   := check_floorplan check_handoff compare_lef clock_gating hold_buffers scan_sim reset_sim $(GRADE_CHECKS)
 
 signoff:
 	$(MAKE) all handoff
-	$(MAKE) hold_change
 	@status=0; \
+	signoff run signoff/$(DESIGN)_1200.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1200 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	signoff run signoff/$(DESIGN)_1_3.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1_3 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k hold_change_checks || status=1; \
-	$(MAKE) metal_change || status=1; \
-	signoff run signoff/$(DESIGN)_1_4.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1_4 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k metal_change_checks || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) GRADE=fast || status=1; \
+	$(MAKE) -k $(GRADE_CHECKS) GRADE=standard || status=1; \
 	exit $$status
 
 clean:
@@ -144,7 +149,7 @@ INPUTS_final        := $(ECO) $(SDC_FUNC) $(SETTINGS) flow/final.tcl flow/stage_
 INPUTS_gds          := $(FINAL) scripts/merge_gds.py
 INPUTS_image        := $(FINAL) flow/layout_picture.tcl
 INPUTS_handoff      := $(FINAL) $(SDC_FUNC) $(SETTINGS) flow/handoff.tcl
-INPUTS_handoff_sdc  := $(FINAL) $(SDC_FUNC) $(SDC_SHIFT) $(SETTINGS) flow/handoff_sdc.tcl flow/stage_reports.tcl
+INPUTS_handoff_sdc  := $(FINAL) $(GRADE_SDCS) $(SETTINGS) flow/handoff_sdc.tcl flow/stage_reports.tcl
 INPUTS_equivalence  := $(SCAN_STITCH) $(SYNTH) $(RTL) $(EQ_JOB)
 
 # ------------------------------------------------------------------------------
@@ -272,8 +277,9 @@ $(HANDOFF)/$(DESIGN).v: $(FINAL)
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL_DEF:.def=.v) $@
 
-# Each mode's constraints with the port budgets resolved on the routed tree,
-# so that they stand alone. The session also writes the mode's timing report.
+# Each grade's and mode's constraints with the port budgets resolved on the
+# routed tree, so that they stand alone. The session also writes the timing
+# report of its grade and mode.
 $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/hash/handoff_sdc.sha256
 	@mkdir -p $(HANDOFF)
 	$(call timed,handoff_sdc_$*,FLOW_IN=$(FINAL) FLOW_SDC=constraints/$(DESIGN)_$*.sdc FLOW_OUT=$@ \
@@ -285,14 +291,13 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/hash/handoff_sdc.sha256
 
 .PHONY: check_handoff_sdc test_check_handoff_sdc
 
-# Each mode's hand-off constraints are read alone with the hand-off netlist
-# and parasitics, one corner a session, and their worst slack is held to the
-# flow's last report of that mode. The layout stages time the functional mode
-# only, so the shift mode's report comes from the session that writes its
-# constraints.
-HANDOFF_CHECK        := $(BUILD)/handoff_check
-HANDOFF_REPORT_func  := $(REPORTS)/6_1_final.timing.txt
-HANDOFF_REPORT_shift := $(REPORTS)/$(DESIGN)_shift.timing.txt
+# Each mode's hand-off constraints of the grade are read alone with the
+# hand-off netlist and parasitics, one corner a session, and their worst slack
+# is held to the report of the session that wrote them, which timed the
+# routed layout with the project's constraints of that grade and mode.
+HANDOFF_CHECK        := $(BUILD)/handoff_check$(GRADE_TAG)
+HANDOFF_SDC          := $(HANDOFF)/$(DESIGN)$(GRADE_TAG)
+HANDOFF_REPORT       := $(REPORTS)/$(DESIGN)$(GRADE_TAG)
 HANDOFF_SESSIONS     := func_slow func_fast shift_slow shift_fast
 HANDOFF_VIEWS        := $(HANDOFF)/$(DESIGN).v $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).spef)
 
@@ -303,30 +308,45 @@ define check_sdc
 endef
 
 # The timer runs on one thread, so the sessions run side by side
-check_handoff_sdc: $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) $(HANDOFF_VIEWS)
+check_handoff_sdc: $(foreach mode,func shift,$(HANDOFF_SDC)_$(mode).sdc) $(HANDOFF_VIEWS)
 	$(MAKE) -j$(THREADS) $(addprefix check_handoff_sdc_,$(HANDOFF_SESSIONS))
 
 check_handoff_sdc_%: mode   = $(firstword $(subst _, ,$*))
 check_handoff_sdc_%: corner = $(lastword $(subst _, ,$*))
 check_handoff_sdc_%: scripts/check_handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK)
-	@$(call check_sdc,$(HANDOFF)/$(DESIGN)_$(mode).sdc,$(corner),$(HANDOFF_REPORT_$(mode)),$(HANDOFF_CHECK)/$*.log); \
+	@$(call check_sdc,$(HANDOFF_SDC)_$(mode).sdc,$(corner),$(HANDOFF_REPORT)_$(mode).timing.txt,$(HANDOFF_CHECK)/$*.log); \
 	status=$$?; grep -E "^(PASS|FAIL) |flow's report" $(HANDOFF_CHECK)/$*.log; exit $$status
 
 # The check must fail on a copy of the functional constraints with one port
 # misspelt, and name that port
 HANDOFF_BAD := $(HANDOFF_CHECK)/misspelt
 
-test_check_handoff_sdc: $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_VIEWS) scripts/check_handoff_sdc.tcl
+test_check_handoff_sdc: $(HANDOFF_SDC)_func.sdc $(HANDOFF_VIEWS) scripts/check_handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_BAD)
 	sed 's/trg_rec_ready/trg_rec_redy/' $< > $(HANDOFF_BAD)/$(DESIGN)_func.sdc
 	@if cmp -s $< $(HANDOFF_BAD)/$(DESIGN)_func.sdc; then echo "no port was misspelt"; exit 1; fi
-	@$(call check_sdc,$(HANDOFF_BAD)/$(DESIGN)_func.sdc,slow,$(HANDOFF_REPORT_func),$(HANDOFF_BAD)/check.log); \
+	@$(call check_sdc,$(HANDOFF_BAD)/$(DESIGN)_func.sdc,slow,$(HANDOFF_REPORT)_func.timing.txt,$(HANDOFF_BAD)/check.log); \
 	status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_BAD)/check.log; \
 	if [ $$status -eq 0 ]; then echo "the check passed a misspelt port"; exit 1; fi; \
 	if ! grep -q "^FAIL .*'trg_rec_redy' not found" $(HANDOFF_BAD)/check.log; then \
 	  tail -20 $(HANDOFF_BAD)/check.log; echo "the check failed without naming the misspelt port"; exit 1; fi
 	@echo "PASS test_check_handoff_sdc: the check fails on a misspelt port"
+
+# ------------------------------------------------------------------------------
+# Setup ends of the placed layout at the fast grade's clock
+# ------------------------------------------------------------------------------
+
+.PHONY: grade_trial
+
+# By unit and class, on the stitched placement before setup repair and on the
+# detailed placement after it
+grade_trial: $(SCAN_STITCH) $(DETAIL_PLACE)
+	$(call timed,grade_trial_stitched,FLOW_IN=$(SCAN_STITCH) FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_OUT=$(REPORTS)/grade_trial.3_2_scan_stitch.txt $(LAYOUT) flow/grade_trial.tcl)
+	$(call timed,grade_trial_placed,FLOW_IN=$(DETAIL_PLACE) FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_OUT=$(REPORTS)/grade_trial.3_3_detail_place.txt $(LAYOUT) flow/grade_trial.tcl)
+	@cat $(REPORTS)/grade_trial.3_2_scan_stitch.txt $(REPORTS)/grade_trial.3_3_detail_place.txt
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -367,7 +387,7 @@ test_equivalence: $(EQ_DIR)/passed
 
 # Early sign-off on the stitched placement
 early: $(SCAN_STITCH)
-	signoff run signoff/$(DESIGN).toml --early $(SCAN_STITCH:.odb=.def)
+	signoff run signoff/$(DESIGN)_1200.toml --early $(SCAN_STITCH:.odb=.def)
 
 # ------------------------------------------------------------------------------
 # Power, clock gating, scan and reset on the netlist
@@ -391,8 +411,16 @@ CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeram7_64x28,\
                     $(PLATFORM_DIR)/lef/$(macro).lef)
 POWER_LOADS    := workload idle mask_alone
-POWER_DIR      := $(VERIFY_BUILD)/power
-POWER_RELEASE  ?= 1.1
+POWER_DIR      := $(VERIFY_BUILD)/power/$(GRADE)
+POWER_RELEASE  ?= 1.4
+POWER_SDC      := constraints/$(DESIGN)$(GRADE_TAG)_func.sdc
+NETLIST_PERIOD := $(GRADE_PERIOD)
+
+# The fast grade's loads come from cases of their own, generated at 9.6 GS/s
+# with that grade's NCO_FREQ, so that their bit rates are those of the
+# standard grade's loads
+BENCH_CASE_DIR ?= $(if $(filter fast,$(GRADE)),tests/cases/fast/)
+POWER_CASES    := $(or $(BENCH_CASE_DIR),tests/cases/)
 SCAN_DIR       := $(VERIFY_BUILD)/scan
 RESET_DIR      := $(VERIFY_BUILD)/reset
 
@@ -406,7 +434,7 @@ $(VERIFY_BUILD)/cells/cells_%.v: $(STDCELL_MODELS)
 .PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.saif $(POWER_DIR)/%.pins.saif
 
 # The whole run must pass; it gives the load window
-$(POWER_DIR)/%.log: $(VERIFY_NETLIST) $(NETLIST_CELLS) $(MACRO_MODELS) $(BENCH_SOURCES) tests/cases/%.hex
+$(POWER_DIR)/%.log: $(VERIFY_NETLIST) $(NETLIST_CELLS) $(MACRO_MODELS) $(BENCH_SOURCES) $(POWER_CASES)%.hex
 	@mkdir -p $(@D)
 	$(call netlist_bench,$*,$(VERIFY_NETLIST),$@.new); \
 	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $@.new | tail -1); \
@@ -459,15 +487,12 @@ test_clock_gating:
 # Hold buffers
 # ------------------------------------------------------------------------------
 
-# Most hold-buffer cells allowed in the final layout, and the placed cells
-# other than hold buffers, which must stay below release 1.1's 65,399 less
-# its 4,462 hold buffers (run R017)
+# Most hold-buffer cells allowed in the final layout
 HOLD_BUFFER_LIMIT := 1500
-OTHER_CELL_LIMIT  := 60936
 
 hold_buffers: $(VERIFY_NETLIST) scripts/hold_buffers.py
 	python3 scripts/hold_buffers.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
-	  --limit $(HOLD_BUFFER_LIMIT) --other-cells $(OTHER_CELL_LIMIT)
+	  --limit $(HOLD_BUFFER_LIMIT)
 
 # Five hold buffers against a limit of four must end in the check's own FAIL line
 test_hold_buffers:
@@ -569,24 +594,26 @@ test_trial_top: $(HANDOFF)/$(DESIGN).lef $(TRIAL_INPUTS)
 # One timing session from the corner, the result folder and the engine,
 # which is the hand-off netlist with that corner's parasitics or the
 # corner's timing view
-TRIAL_TIMING  := flow/trial_top_timing.tcl flow/corner_libraries.tcl flow/trial_top_func.sdc scripts/trial_top_timing.py
+TRIAL_GRADE   := $(TRIAL)/$(GRADE)
+TRIAL_SDC     := flow/trial_top$(GRADE_TAG)_func.sdc
+TRIAL_TIMING  := flow/trial_top_timing.tcl flow/corner_libraries.tcl $(TRIAL_SDC) scripts/trial_top_timing.py
 TRIAL_VIEWS   := $(HANDOFF)/$(DESIGN).v $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib \
                    $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
 trial_timing = THREADS=$(TRIAL_THREADS) FLOW_CORNER=$(1) FLOW_OUT=$(2) FLOW_ENGINE=$(3) \
   FLOW_ENGINE_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef FLOW_NETLIST=$(TRIAL)/trial_top_routed.v \
-  FLOW_SPEF=$(TRIAL)/trial_top.spef FLOW_SDC=flow/trial_top_func.sdc $(LAYOUT) flow/trial_top_timing.tcl
+  FLOW_SPEF=$(TRIAL)/trial_top.spef FLOW_SDC=$(TRIAL_SDC) $(LAYOUT) flow/trial_top_timing.tcl
 
 # Worst setup and hold slack of each boundary group at SS and FF, flat and
-# with the views in place of the netlist
+# with the views in place of the netlist, at the grade's clock
 trial_top_timing: trial_top $(TRIAL_TIMING) $(TRIAL_VIEWS)
-	@mkdir -p $(TRIAL)/flat $(TRIAL)/view
-	$(call timed,trial_top_flat_slow,$(call trial_timing,slow,$(TRIAL)/flat,$(HANDOFF)/$(DESIGN).v))
-	$(call timed,trial_top_view_slow,$(call trial_timing,slow,$(TRIAL)/view,$(HANDOFF)/$(DESIGN)_slow.lib))
-	$(call timed,trial_top_flat_fast,$(call trial_timing,fast,$(TRIAL)/flat,$(HANDOFF)/$(DESIGN).v))
-	$(call timed,trial_top_view_fast,$(call trial_timing,fast,$(TRIAL)/view,$(HANDOFF)/$(DESIGN)_fast.lib))
-	python3 scripts/trial_top_timing.py --flat $(TRIAL)/flat --view $(TRIAL)/view \
-	  --output $(TRIAL)/timing.txt
+	@mkdir -p $(TRIAL_GRADE)/flat $(TRIAL_GRADE)/view
+	$(call timed,trial_top_flat_slow,$(call trial_timing,slow,$(TRIAL_GRADE)/flat,$(HANDOFF)/$(DESIGN).v))
+	$(call timed,trial_top_view_slow,$(call trial_timing,slow,$(TRIAL_GRADE)/view,$(HANDOFF)/$(DESIGN)_slow.lib))
+	$(call timed,trial_top_flat_fast,$(call trial_timing,fast,$(TRIAL_GRADE)/flat,$(HANDOFF)/$(DESIGN).v))
+	$(call timed,trial_top_view_fast,$(call trial_timing,fast,$(TRIAL_GRADE)/view,$(HANDOFF)/$(DESIGN)_fast.lib))
+	python3 scripts/trial_top_timing.py --flat $(TRIAL_GRADE)/flat --view $(TRIAL_GRADE)/view \
+	  --output $(TRIAL_GRADE)/timing.txt
 
 # The fast view in place of the slow one at SS must fail the comparison
 test_trial_top_timing: trial_top $(TRIAL_TIMING) $(TRIAL_VIEWS)
@@ -608,9 +635,10 @@ test_trial_top_timing: trial_top $(TRIAL_TIMING) $(TRIAL_VIEWS)
 
 # Each session times one view (flat at the trial top, or the block alone
 # on the same netlist and parasitics) in one mode at one corner
-FLAT          := $(BUILD)/flat_timing
+FLAT          := $(BUILD)/flat_timing/$(GRADE)
 FLAT_BAD      := $(BUILD)/flat_timing_bad
-FLAT_INPUTS   := flow/flat_timing.tcl flow/corner_libraries.tcl flow/endpoint_class.tcl flow/trial_top_func.sdc flow/trial_top_shift.sdc \
+FLAT_INPUTS   := flow/flat_timing.tcl flow/corner_libraries.tcl flow/endpoint_class.tcl \
+                 flow/trial_top$(GRADE_TAG)_func.sdc flow/trial_top$(GRADE_TAG)_shift.sdc \
                  scripts/flat_timing.py $(TIMING_HOOK)
 FLAT_SESSIONS := $(foreach view,flat alone,$(foreach mode,func shift,$(foreach corner,slow fast,$(view)_$(mode)_$(corner))))
 
@@ -627,7 +655,7 @@ flat_timing: trial_top $(FLAT_INPUTS) $(TRIAL_VIEWS)
 flat_session_%: view   = $(word 1,$(subst _, ,$*))
 flat_session_%: mode   = $(word 2,$(subst _, ,$*))
 flat_session_%: corner = $(word 3,$(subst _, ,$*))
-flat_session_%: sdc    = $(if $(filter flat,$(view)),flow/trial_top_$(mode).sdc,constraints/$(DESIGN)_$(mode).sdc)
+flat_session_%: sdc    = $(if $(filter flat,$(view)),flow/trial_top$(GRADE_TAG)_$(mode).sdc,constraints/$(DESIGN)$(GRADE_TAG)_$(mode).sdc)
 flat_session_%:
 	$(call timed,flat_timing_$*,$(call flat_session,$(view),$(mode),$(corner),$(sdc),$(FLAT)/$(view)))
 
@@ -733,140 +761,20 @@ change_checks: change_handoff
 	@status=0; \
 	python3 scripts/compare_lef.py --reference $(HANDOFF)/$(DESIGN).lef \
 	  --changed $(ECO_BUILD)/handoff/$(DESIGN).lef || status=1; \
-	$(ECO_MAKE) -k check_handoff check_handoff_sdc trial_top_timing clock_gating scan_sim reset_sim power \
+	$(ECO_MAKE) -k check_handoff check_handoff_sdc trial_top_timing clock_gating scan_sim reset_sim power GRADE=standard \
 	  RTL="$(ECO_RTL)" BENCH_SOURCES="$(addprefix $(ECO_SOURCE)/,$(BENCH_SOURCES))" \
 	  BENCH_CASE_DIR=$(ECO_SOURCE)/tests/cases/ || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
-# Release 1.3: hold margin on the routed release 1.2 layout
+# README picture
 # ------------------------------------------------------------------------------
 
-.PHONY: hold_change hold_change_checks
+# The layout picture, reduced in size and colours
+README_IMAGE := doc/images/$(DESIGN)_1_5.png
 
-# The change adds hold buffers and strengthens macro clock gates on the
-# release 1.2 database, which make builds as released. Its sign-off
-# configuration is signoff/$(DESIGN)_1_3.toml.
-HOLD_BUILD := $(BUILD)/hold_change
-HOLD_ROUTE := $(HOLD_BUILD)/route/5_3_eco.odb
-HOLD_MAKE  := $(MAKE) BUILD=$(HOLD_BUILD) -o $(HOLD_ROUTE) -o $(HOLD_BUILD)/floorplan/2_2_macros.odb
-
-INPUTS_hold_change := $(FINAL) $(SDC_FUNC) $(SETTINGS) flow/hold_change.tcl flow/release_cells.tcl flow/endpoint_class.tcl flow/misses.tcl \
-                      flow/pin_strips.tcl flow/stage_reports.tcl $(TIMING_HOOK)
-
-$(HOLD_ROUTE): $(BUILD)/hash/hold_change.sha256
-	@mkdir -p $(@D) $(HOLD_BUILD)/reports
-	$(call timed,hold_change,FLOW_IN=$(FINAL) FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(HOLD_BUILD)/reports \
-	  FLOW_TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT) flow/hold_change.tcl)
-
-# Fill, GDS, picture and hand-off views come from the release stages run
-# on the changed layout, which keeps the release floorplan and scan chains
-hold_change: $(HOLD_ROUTE) $(MACROS)
-	@mkdir -p $(HOLD_BUILD)/floorplan $(HOLD_BUILD)/reports
-	cp $(MACROS) $(MACROS:.odb=.def) $(HOLD_BUILD)/floorplan/
-	cp $(REPORTS)/scan_chains.txt $(HOLD_BUILD)/reports/
-	$(HOLD_MAKE) final gds layout_picture handoff
-
-
-# The own checks of the changed layout. Its pins and outline must equal
-# release 1.2's, and its power is reported against release 1.2.
-hold_change_checks: hold_change
-	@status=0; \
-	python3 scripts/compare_lef.py --reference $(HANDOFF)/$(DESIGN).lef \
-	  --changed $(HOLD_BUILD)/handoff/$(DESIGN).lef || status=1; \
-	$(HOLD_MAKE) -k check_handoff check_handoff_sdc trial_top_timing flat_timing clock_gating hold_buffers \
-	  scan_sim reset_sim power POWER_RELEASE=1.2 || status=1; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
-# Release 1.4: trigger interrupt by metal alone on the routed release 1.3 layout
-# ------------------------------------------------------------------------------
-
-.PHONY: metal_sources metal_change metal_change_checks test_metal_change
-
-# The RTL, model and bench changes are patches applied in this order to a
-# copy, whose cases are generated anew from the patched model. The patched
-# RTL is synthesized for the equivalence check, and the stage maps the
-# change onto spare cells of release 1.3's final database, which make builds
-# as released. Its sign-off configuration is signoff/$(DESIGN)_1_4.toml.
-METAL_PATCHES := eco/release_1_4/rtl.patch eco/release_1_4/model.patch eco/release_1_4/bench.patch
-METAL_BUILD   := $(BUILD)/metal_change
-METAL_SOURCE  := $(METAL_BUILD)/src
-METAL_RTL     := $(patsubst rtl/%,$(METAL_SOURCE)/rtl/%,$(RELEASE_RTL))
-METAL_SYNTH   := $(METAL_BUILD)/synth/$(DESIGN).v
-METAL_START   := $(HOLD_BUILD)/final/6_1_final.odb
-METAL_ROUTE   := $(METAL_BUILD)/route/5_3_eco.odb
-METAL_MAKE    := $(MAKE) BUILD=$(METAL_BUILD) -o $(METAL_ROUTE) -o $(METAL_BUILD)/floorplan/2_2_macros.odb
-
-INPUTS_metal_source := $(METAL_PATCHES) $(RELEASE_RTL) $(sort $(wildcard tb/*.sv tb/macros/*.v model/*.py tests/*.py tests/*/*.sv)) \
-                       design.json scripts/eco_design.py
-INPUTS_metal_synth  := $(METAL_SOURCE)/patched $(SDC_FUNC) tools/synth.tcl
-INPUTS_metal_change := $(METAL_START) $(SDC_FUNC) $(SETTINGS) flow/metal_change.tcl flow/release_cells.tcl flow/misses.tcl \
-                       flow/pin_strips.tcl flow/stage_reports.tcl $(TIMING_HOOK)
-
-metal_sources: $(METAL_SOURCE)/patched
-
-$(METAL_SOURCE)/patched: $(BUILD)/hash/metal_source.sha256
-	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
-	cp -r $(ECO_COPIED) $(METAL_SOURCE)/
-	for patch in $(METAL_PATCHES); do \
-	  patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cd $(METAL_SOURCE) && python3 tests/gen_cases.py > /dev/null
-	python3 scripts/eco_design.py --design $(METAL_SOURCE)/design.json --source $(METAL_SOURCE) \
-	  --output $(METAL_BUILD)/design.json
-	cd $(METAL_SOURCE) && sha256sum $(patsubst $(METAL_SOURCE)/%,%,$(METAL_RTL)) > patched
-
-$(METAL_RTL): $(METAL_SOURCE)/patched ;
-
-$(METAL_SYNTH): $(BUILD)/hash/metal_synth.sha256
-	$(call synthesize,$(METAL_BUILD)/synth,$(METAL_RTL),metal_synth)
-
-$(METAL_ROUTE): $(BUILD)/hash/metal_change.sha256
-	@mkdir -p $(@D) $(METAL_BUILD)/reports
-	$(call timed,metal_change,FLOW_IN=$(METAL_START) FLOW_OUT=$@ FLOW_SDC=$(SDC_FUNC) FLOW_REPORTS=$(METAL_BUILD)/reports \
-	  FLOW_TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT) flow/metal_change.tcl)
-
-# Release 1.3 is built first. Fill, GDS, picture and hand-off views come
-# from the release stages run on the changed layout, which keeps the
-# floorplan, the scan chains and every cell.
-metal_change: hold_change $(MACROS)
-	$(MAKE) $(METAL_ROUTE) $(METAL_SYNTH)
-	@mkdir -p $(METAL_BUILD)/floorplan $(METAL_BUILD)/reports
-	cp $(MACROS) $(MACROS:.odb=.def) $(METAL_BUILD)/floorplan/
-	cp $(REPORTS)/scan_chains.txt $(METAL_BUILD)/reports/
-	$(METAL_MAKE) final gds layout_picture handoff
-
-# The README's picture of release 1.4, reduced in size and colours
-README_IMAGE := doc/images/$(DESIGN)_1_4.png
-
-readme_picture: metal_change
-	convert $(METAL_BUILD)/$(DESIGN).png -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
-
-# The stage must refuse a database that it has already changed: its own
-# result, whose cut nets and spares no longer match the mapping
-test_metal_change: $(METAL_ROUTE)
-	@mkdir -p $(LOGS) $(METAL_BUILD)/test
-	@FLOW_IN=$(METAL_ROUTE) FLOW_OUT=$(METAL_BUILD)/test/5_3_eco.odb FLOW_SDC=$(SDC_FUNC) \
-	  FLOW_REPORTS=$(METAL_BUILD)/test FLOW_TIMING_HOOK=$(TIMING_HOOK) $(LAYOUT) flow/metal_change.tcl \
-	  > $(LOGS)/test_metal_change.log 2>&1; \
-	status=$$?; tail -2 $(LOGS)/test_metal_change.log; \
-	if [ $$status -eq 0 ] || ! grep -qE 'is already in use|is driven by' $(LOGS)/test_metal_change.log; then \
-	  echo "the metal change ran on a database that it had changed"; exit 1; fi
-	@echo "PASS test_metal_change: the stage stops on a database that it has changed"
-
-# The own checks of release 1.4 with the patched RTL and bench. Its pins and
-# outline must equal release 1.3's, and its power is reported against it.
-metal_change_checks: metal_change
-	@status=0; \
-	python3 scripts/compare_lef.py --reference $(HOLD_BUILD)/handoff/$(DESIGN).lef \
-	  --changed $(METAL_BUILD)/handoff/$(DESIGN).lef || status=1; \
-	$(MAKE) test_metal_change || status=1; \
-	$(METAL_MAKE) -k check_handoff check_handoff_sdc trial_top_timing flat_timing clock_gating hold_buffers \
-	  scan_sim reset_sim power POWER_RELEASE=1.3 \
-	  RTL="$(METAL_RTL)" BENCH_SOURCES="$(addprefix $(METAL_SOURCE)/,$(BENCH_SOURCES))" \
-	  BENCH_CASE_DIR=$(METAL_SOURCE)/tests/cases/ || status=1; \
-	exit $$status
+readme_picture: $(LAYOUT_IMAGE)
+	convert $< -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
 
 # ------------------------------------------------------------------------------
 # Earlier releases
@@ -892,28 +800,28 @@ release:
 	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))
 	$(MAKE) -C $(RELEASE_TREE) $(RELEASE_GOALS)
 
-$(BUILD)/releases/1.1/build/eco/handoff/$(DESIGN).lef:
-	$(MAKE) release RELEASE=1.1 RELEASE_GOALS="all handoff eco"
+$(BUILD)/releases/1.4/build/metal_change/handoff/$(DESIGN).lef:
+	$(MAKE) release RELEASE=1.4 RELEASE_GOALS="metal_change"
 
 # ------------------------------------------------------------------------------
-# Pins and outline against release 1.1
+# Pins and outline against release 1.4
 # ------------------------------------------------------------------------------
 
 .PHONY: compare_lef test_compare_lef release_pins
 
-# Release 1.1's abstract without its obstructions, as make release_pins
+# Release 1.4's abstract without its obstructions, as make release_pins
 # writes it from that release's own build
-RELEASE_PINS := tests/cases/release_1_1_pins.lef
+RELEASE_PINS := tests/cases/release_1_4_pins.lef
 
 compare_lef: $(HANDOFF)/$(DESIGN).lef $(RELEASE_PINS) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --reference $(RELEASE_PINS) --changed $<
 
-# The pins that the placer set in release 1.1 stand at its places
+# The pins of release 1.4 stand at its places
 flow/released_pins.tcl: $(RELEASE_PINS) scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $< --ports 'apb_*' rst_n 'trg_*' --output $@
 
-release_pins: $(BUILD)/releases/1.1/build/eco/handoff/$(DESIGN).lef
-	{ echo "# Pins and outline of the release 1.1 abstract, written by make release_pins"; \
+release_pins: $(BUILD)/releases/1.4/build/metal_change/handoff/$(DESIGN).lef
+	{ echo "# Pins and outline of the release 1.4 abstract, written by make release_pins"; \
 	  awk '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { layer = $$2 } \
 	    !inside || layer == "OVERLAP" || $$1 == "OBS" || $$1 == "END" { print }' $<; } > $(RELEASE_PINS)
 

@@ -133,14 +133,15 @@ set macro_clock_slowdown   0.5
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Hold is kept 4 ps in hand on estimated wires and 3 ps on extracted ones,
-# and ends that meet the margin get no more: the buffers of a wider margin
-# were most of the hold cells. Setup is kept 10 ps in hand on estimated
-# wires, and the routed stage repairs it up to the release's 20 ps.
+# Hold is kept 4 ps in hand on estimated wires and 8 ps on extracted ones,
+# which leaves the 5 ps margin at sign-off, whose extraction reads ends near
+# it up to 3.7 ps worse. Ends that meet the margin get no more, because the
+# buffers of a wider one were most of the hold cells. Setup is kept 10 ps in
+# hand on estimated wires, and the routed stage repairs it up to 20 ps.
 set setup_margin           10
 set hold_margin            4
 set routed_setup_margin    20
-set routed_hold_margin     3
+set routed_hold_margin     8
 set hold_cells             {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------

@@ -20,14 +20,15 @@ from netlist import FLOPS, GATES, INVERTERS, PHYSICAL, REPEATERS, Netlist, plain
 FULL_LOAD = "workload"
 LIMITS    = {"idle": 0.15, "mask_alone": 0.55}
 
-# Earlier releases: full load in W and the shares, from run R017 for
-# release 1.1, R021 for release 1.2 and R025 for release 1.3. Release 1.2
-# had to stay below release 1.1; releases 1.3 and 1.4 are only reported
-# against the release before them.
+# Earlier releases at 1.0625 GHz: full load in W and the shares, from run
+# R017 for release 1.1, R021 for release 1.2, R025 for release 1.3 and R029
+# for release 1.4. Release 1.2 had to stay below release 1.1; later releases
+# are only reported against an earlier one.
 RELEASES = {
     "1.1": {"full": 18.83e-3,  "idle": 0.125, "mask_alone": 0.650, "bound": True},
     "1.2": {"full": 18.588e-3, "idle": 0.128, "mask_alone": 0.642, "bound": False},
     "1.3": {"full": 18.604e-3, "idle": 0.128, "mask_alone": 0.642, "bound": False},
+    "1.4": {"full": 18.605e-3, "idle": 0.128, "mask_alone": 0.642, "bound": False},
 }
 UNITS     = ["u_front", "u_mask", "u_trigger", "u_hits", "u_jitter", "u_regs", "u_apb"]
 GROUPS    = UNITS + ["clock tree", "top"]

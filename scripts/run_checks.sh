@@ -31,15 +31,17 @@ run_check() {
 
 # A sign-off run passes only with the verdict that its scope allows
 signoff_verdict() {
-  local expected=$1
-  shift
-  signoff run signoff/trigger_engine.toml "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $expected"
+  local config=$1
+  local expected=$2
+  shift 2
+  signoff run signoff/$config.toml "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF $expected"
 }
 
-run_check bench          signoff_verdict PARTIAL --only lock,design,bench,mutants,coverage --out build/signoff/bench
+run_check bench          signoff_verdict trigger_engine_1200 PARTIAL --only lock,design,bench,mutants,coverage --out build/signoff/bench
+run_check lock           signoff_verdict trigger_engine PARTIAL --only lock,design --out build/signoff/lock
 run_check model          python3 -m model.selftest
 run_check flow           make ci
-run_check early          signoff_verdict PARTIAL --early build/place/3_2_scan_stitch.def --out build/signoff/early
+run_check early          signoff_verdict trigger_engine_1200 PARTIAL --early build/place/3_2_scan_stitch.def --out build/signoff/early
 
 echo
 echo "$passed passed, $failed failed"

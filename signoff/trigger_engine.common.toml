@@ -1,28 +1,7 @@
 # ------------------------------------------------------------------
 # trigger_engine.common.toml
-# Sign-off settings shared by the block and its changes
+# Sign-off settings shared by both speed grades
 # ------------------------------------------------------------------
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/trigger_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/trigger_engine_shift.sdc"]
-
-# ------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------
-
-# The workload run marks its load window
-[power]
-from_ns = "load_begin_ns"
-to_ns   = "load_end_ns"
 
 # ------------------------------------------------------------------
 # Macros

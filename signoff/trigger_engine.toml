@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------
 # trigger_engine.toml
-# Sign-off configuration of the trigger engine
+# Sign-off configuration of the 1.0625 GHz speed grade
 # ------------------------------------------------------------------
 
-include = ["signoff/trigger_engine.limits.toml", "signoff/trigger_engine.common.toml"]
-design  = "design.json"
+include  = ["signoff/trigger_engine.limits.toml", "signoff/trigger_engine.common.toml"]
+design   = "design.json"
 patience = 3
 
 [files]
@@ -13,15 +13,51 @@ def   = "build/final/trigger_engine.def"
 gds   = "build/final/trigger_engine.gds"
 
 # ------------------------------------------------------------------
-# Release 1.2 against release 1.1 (run R017)
+# Modes
 # ------------------------------------------------------------------
 
-# Core clock skew at SS, 45.2 ps in release 1.1
-[[goal]]
-figure = "clock_skew_ns"
-max    = 0.025
+[[mode]]
+name = "func"
+sdc  = ["constraints/trigger_engine_func.sdc"]
 
-# Setup slack at SS, +26.6 ps in release 1.1, with no margin given away
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trigger_engine_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The workload run marks its load window
+[power]
+from_ns = "load_begin_ns"
+to_ns   = "load_end_ns"
+
+# ------------------------------------------------------------------
+# Goals of release 1.5 (specification section 13)
+# ------------------------------------------------------------------
+
+# Hold margin at FF and SS in both modes, as in releases 1.3 and 1.4
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.005
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.020
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.025
