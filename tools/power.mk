@@ -34,7 +34,7 @@ SIMULATE := poppy sim --timescale 1ns/1ps
 define netlist_bench
 	$(SIMULATE) -nospecify -initreg random:1 --top $(BENCH_TOP) $(2) $(MACRO_MODELS) $(NETLIST_CELLS) \
 	  $(if $(BENCH_CASE_DIR),-DCASE_DIR=\"$(BENCH_CASE_DIR)\") \
-	  $(BENCH_SOURCES) +test=$(1) +period_ns=$(BENCH_PERIOD) $(4) > $(3) 2>&1
+	  $(BENCH_SOURCES) +test=$(1) +period_ns=$(NETLIST_PERIOD) $(4) > $(3) 2>&1
 endef
 
 # Activity of the load window alone: the run starts writing at its beginning
@@ -62,6 +62,6 @@ endef
 
 # Power of one load: database, activity, output prefix
 define power_analysis
-	FLOW_IN=$(1) FLOW_SDC=$(SDC_FUNC) POWER_ACTIVITY=$(2) POWER_OUT=$(3) \
+	FLOW_IN=$(1) FLOW_SDC=$(POWER_SDC) POWER_ACTIVITY=$(2) POWER_OUT=$(3) \
 	  $(LAYOUT) flow/power.tcl > $(3).power.log 2>&1 || (tail -5 $(3).power.log; exit 1)
 endef

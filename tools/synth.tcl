@@ -75,7 +75,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize -stages $out_dir/hints
+# High effort builds the 1.2 GHz clock in 1% less area than the default,
+# which keeps the starting utilization within its margin (run R031)
+synthesize -effort high -stages $out_dir/hints
 
 write_netlist $out_dir/trigger_engine.v
 write_hints   $out_dir/hints
