@@ -10,13 +10,13 @@ one instance per input channel, four on the ASIC. Each instance sits
 beside its channel's ADC capture block, which fills the upper-right
 notch of the block's L-shaped outline, and faces the acquisition
 controller across the die with its left edge. The block is closed flat
-on ASAP7 at 1.0625 GHz. Figures in these notes come from the runs that
-they name, which ``runs/`` records. The layout figures of sections 2 to
-10 come from the closure run R015 on commit ``dfe032f``, which the
-release run R016 of release 1.0 (commit ``15a5a2c``) repeated with the
-same layout and figures, except the power note of section 8, which
-gives release 1.2. Sections 11 and 12 give what releases 1.1 and 1.2
-change against them.
+on ASAP7 at 1.0625 GHz, and from release 1.5 also at 1.2 GHz. Figures in
+these notes come from the runs that they name, which ``runs/`` records.
+The layout figures of sections 2 to 10 come from the closure run R015
+on commit ``dfe032f``, which the release run R016 of release 1.0 (commit
+``15a5a2c``) repeated with the same layout and figures, except the power
+note of section 8, which gives release 1.2. Sections 11 to 15 give what
+releases 1.1 to 1.5 change against them.
 
 2 Outline and pins
 ==================
@@ -260,10 +260,9 @@ record. Release 1.0 gave 18.68 mW, 12.1% and 64.8% (run R015).
 9 Hand-off views
 ================
 
-``make handoff`` builds every view of release 1.2 under
-``build/handoff`` from a clean checkout, and ``make hold_change`` the
-views of release 1.3 under ``build/hold_change/handoff``. The table
-lists them.
+``make handoff`` builds every view of release 1.5 under
+``build/handoff`` from a clean checkout. The views of earlier releases
+come from their commits (``make release``). The table lists them.
 
 .. table:: Hand-off views
 
@@ -275,7 +274,8 @@ lists them.
    ``trigger_engine.v``                final netlist, without fillers and taps
    ``trigger_engine_{slow,fast}.lib``  timing views at SS and FF, each from a session of its own
    ``trigger_engine_{slow,fast}.spef`` parasitics, one set of RC rules for both corners
-   ``trigger_engine_{func,shift}.sdc`` constraints of each mode, standing alone
+   ``trigger_engine_{func,shift}.sdc`` constraints of each mode at 1.0625 GHz, standing alone
+   ``trigger_engine_1200_*.sdc``       constraints of each mode at 1.2 GHz, standing alone
    =================================== ==========================================================
 
 10 Estimates and unchecked items
@@ -485,3 +485,71 @@ The two new flip-flops hold no scan state, so a scan test reaches the
 interrupt logic of the new bit only through the function, after a core
 reset has cleared it. The faults on it are covered by the block's own
 bench and not by the chip's scan patterns.
+
+15 Release 1.5
+==============
+
+Release 1.5 is a new layout of the block from its sources, with the
+function of release 1.4, for two speed grades. One GDS, abstract,
+netlist, parasitics and pair of timing views serve both, and the block
+is signed off at 833 ps (1.2 GHz) and at 941 ps (1.0625 GHz), each with
+its own constraints. Every cell is placed and routed anew, so a chip
+takes release 1.5 as a new block with all its layers, not as a change of
+release 1.4's masks. The figures of this section come from release
+1.5's record run R032 on the layout of commit ``c74536c``.
+
+Pins, pin order and outline are those of release 1.4, checked against
+its abstract, so one chip floorplan takes both grades. Port budgets stay
+in picoseconds (section 4.1), so at 833 ps the share left to the block
+is 108 ps smaller than at 941 ps (specification section 13.3). Resets,
+APB protocol, scan ports, latencies (trigger 10 cycles, loop 11) and the
+power pins are unchanged. The table lists what changes.
+
+.. table:: What release 1.5 changes for the chip
+
+   ============================== ==================================================================
+   Item                           Release 1.5 against release 1.4
+   ============================== ==================================================================
+   Clock                          ``clk`` at 833 ps in the 1.2 GHz grade or 941 ps in the 1.0625 GHz
+                                  grade. ``apb_pclk`` (8 ns) and the shift clocks (10 ns) as before
+   Constraints                    ``trigger_engine_1200_func.sdc`` and ``trigger_engine_1200_shift.sdc``
+                                  for the 1.2 GHz grade, ``trigger_engine_func.sdc`` and
+                                  ``trigger_engine_shift.sdc`` for the 1.0625 GHz grade
+   Registers                      as release 1.4, TRIGGER in bit 4 of IRQ_STATUS and IRQ_ENABLE.
+                                  NCO_FREQ stands for a rate at the grade's clock, so software of
+                                  the 1.2 GHz grade writes it before a record (interface section 3)
+   Scan                           all 9,336 flip-flops in the 32 chains of 91 to 299 flip-flops, the
+                                  two TRIGGER bits included. 97.2% behind clock gates
+   Spare cells                    13 groups placed anew, every cell free and tied
+   Timing views                   new views at SS and FF. At SS, ``trg_out`` leaves 12.5 to 13.6 ps
+                                  earlier than in release 1.4, and ``trg_rec_data`` up to 32.9 ps
+                                  later (12.3 ps at FF). ``trg_rec_ready`` needs 88.6 ps less setup
+   Internal timing                setup at SS +33.9 ps at 833 ps and +141.9 ps at 941 ps, hold
+                                  +5.1 ps at FF and +18.6 ps at SS in both modes at both grades,
+                                  core clock skew 23.1 ps
+   Cells                          62,989 placed against 62,327, 8.6% of them SLVT against 3.3%, and
+                                  1,375 hold cells against 1,489
+   ============================== ==================================================================
+
+The power of the three loads at TT from the testbench's own activity is
+given in the table for both clocks. The loads of the 1.2 GHz grade are
+generated at 9.6 GS/s with that grade's NCO_FREQ, so their bit rates are
+those of the 1.0625 GHz grade's loads. Standard cells only, as the
+targets count them. The macro figures rest on the kit's single library
+view and are estimates.
+
+.. table:: Power of the three loads in release 1.5
+
+   ================================= ================= ============= ================= =============
+   Load                              1.0625 GHz        Share         1.2 GHz           Share
+   ================================= ================= ============= ================= =============
+   full load, 4 Gb/s PRBS, all on    18.85 mW          100%          20.50 mW          100%
+   idle, clocks running, valid low   2.42 mW           12.8%         2.79 mW           13.6%
+   mask test alone, 2 Gb/s pattern   12.12 mW          64.3%         12.78 mW          62.3%
+   ================================= ================= ============= ================= =============
+
+The idle share meets its limit of 15% at both clocks, and the mask-alone
+share misses its limit of 55% at both, as in every earlier release.
+The static drop is 2.09% per rail at 1.2 GHz, with the macro powers
+scaled by 1.2 / 1.0625, and 1.85% at 1.0625 GHz, against the limit of
+3%.

@@ -263,21 +263,17 @@ decks. The project's own scripts cover what it does not measure.
    ``make check_floorplan``   utilization on the L, keep-outs, pin sides, macro    ``tests/cases/check_floorplan_bad``
                               orientation, chains, layers, SLVT share
    ``make power``             idle at most 15%, mask alone at most 55% of full     a missing activity file
-                              load, standard cells at TT; for release 1.2 full
-                              load below release 1.1's 18.83 mW, idle and
-                              mask-alone shares no higher than its 12.5% and
-                              65.0%; releases 1.3 and 1.4 reported against the
-                              release before
+                              load, standard cells at TT, at each grade's clock
+                              with its loads; for release 1.2 full load below
+                              release 1.1's 18.83 mW, idle and mask-alone shares
+                              no higher than its 12.5% and 65.0%; later releases
+                              reported against an earlier one
    ``make clock_gating``      at least 90% of flops behind clock gates             ``tests/cases/clock_gating_bad``
-   ``make hold_buffers``      at most 1,500 hold-buffer cells, reported by class,  ``tests/cases/hold_buffers_bad``, five hold
-                              and at most 60,936 placed cells other than hold      buffers against a limit of four (in CI)
-                              buffers
+   ``make hold_buffers``      at most 1,500 hold-buffer cells, reported by class;  ``tests/cases/hold_buffers_bad``, five hold
+                              in release 1.2 also at most 60,936 placed cells      buffers against a limit of four (in CI)
+                              other than hold buffers
    ``make compare_lef``       the hand-off abstract's pins and outline equal       a copy of an abstract with one pin moved
-                              release 1.1's, and release 1.3's equal release       (in CI)
-                              1.2's
-   ``make metal_change``      tapped nets found on their paths from the registers, ``make test_metal_change``: the stage's
-                              spares unused, no cell added, moved, resized or      own result, which it has already changed
-                              removed, new paths within the margins
+                              release 1.4's (release 1.1's up to release 1.4)      (in CI)
    ``make scan_sim``          a pattern shifted through every chain                a netlist with one chain cut
    ``make reset_sim``         no control output unknown after each reset, four     an output register without reset
                               states
@@ -307,11 +303,12 @@ decks. The project's own scripts cover what it does not measure.
    ========================== ==================================================== ===========================================
 
 Each check has a ``test_`` target that runs it on its bad input and
-passes only when the check fails there. ``make hold_change_checks`` runs
-the checks of the layout on release 1.3, with the hold-buffer limit of
-1,500 and the LEF comparison against release 1.2, and ``make
-metal_change_checks`` those of release 1.4 with the patched RTL and
-bench and the LEF comparison against release 1.3.
+passes only when the check fails there. The checks that time the block
+(``check_handoff_sdc``, ``trial_top_timing``, ``flat_timing`` and
+``power``) run once for each speed grade of release 1.5 (``GRADE=fast``
+or ``GRADE=standard``). The change stages of releases 1.3 and 1.4 and
+their checks (``make hold_change_checks``, ``make metal_change_checks``
+with ``make test_metal_change``) stand at those releases' commits.
 
 4 Mutants
 =========

@@ -5,7 +5,8 @@ Eye-Mask and Jitter Trigger Engine: Runs
 The table lists every layout run of the block, newest last. Slack is
 worst setup and hold slack at SS 0.63 V 100 C with 5% derates and 28 ps
 (setup) and 8 ps (hold) of uncertainty; before the clock tree the clocks
-are ideal. Area is standard cells plus macros after synthesis. Commit is
+are ideal. From run R031 on, setup slack is that of the 1.2 GHz grade at
+833 ps. Area is standard cells plus macros after synthesis. Commit is
 the commit of the RTL and constraints; runs R004 to R006 used layout
 scripts that were committed later, in 6ec1a4c, with the changes that
 their records describe. A variant ran on RTL and scripts that were not
@@ -48,13 +49,17 @@ run that decided something has a record beside this table.
    R028  bb06a55 sign-off, both    +38.1     0        +5.7      0        0      11,103     r028_release_1_3_rebuilt.rst
    R029  1d1219b sign-off, three   +37.3     0        +6.5      0        0      11,103     r029_release_1_4_record.rst
    R030  32df4a4 sign-off, three   +37.3     0        +6.5      0        0      11,103     r030_release_1_4.rst
+   R031  variant final, trials     +33.9     0        +5.1      0        n/a    11,191     r031_release_1_5_trials.rst
+   R032  c74536c sign-off, grades  +33.9     0        +5.1      0        0      11,191     r032_release_1_5_record.rst
+   R033  32df4a4 sign-off, three   +37.3     0        +6.5      0        0      11,103     r033_release_1_4_rebuilt.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
 ==========
 
 The power of the three loads is taken at TT from the bench's own
-activity over each load's window, standard cells only.
+activity over each load's window, standard cells only, at 1.0625 GHz
+but in P017, which takes the 1.2 GHz grade's loads at its clock.
 
 .. table:: Power runs
 
@@ -76,4 +81,6 @@ activity over each load's window, standard cells only.
    P013  f0d4336 routed, R021       18.59     12.8%    64.2%        r021_release_1_2_record.rst
    P014  3a964ae routed, R025       18.60     12.8%    64.2%        r025_release_1_3_record.rst
    P015  1d1219b routed, R029       18.60     12.8%    64.2%        r029_release_1_4_record.rst
+   P016  c74536c routed, R032       18.85     12.8%    64.3%        r032_release_1_5_record.rst
+   P017  c74536c 1.2 GHz, R032      20.50     13.6%    62.3%        r032_release_1_5_record.rst
    ===== ======= ================== ========= ======== ============ ========================
