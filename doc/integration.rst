@@ -495,8 +495,9 @@ netlist, parasitics and pair of timing views serve both, and the block
 is signed off at 833 ps (1.2 GHz) and at 941 ps (1.0625 GHz), each with
 its own constraints. Every cell is placed and routed anew, so a chip
 takes release 1.5 as a new block with all its layers, not as a change of
-release 1.4's masks. The figures of this section come from release
-1.5's record run R032 on the layout of commit ``c74536c``.
+release 1.4's masks. Release 1.5 is commit ``8c48b6b``, and the figures
+of this section come from its record run R032, which its release run
+R034 repeated byte for byte from a clean checkout.
 
 Pins, pin order and outline are those of release 1.4, checked against
 its abstract, so one chip floorplan takes both grades. Port budgets stay
@@ -549,7 +550,9 @@ view and are estimates.
    ================================= ================= ============= ================= =============
 
 The idle share meets its limit of 15% at both clocks, and the mask-alone
-share misses its limit of 55% at both, as in every earlier release.
+share misses its limit of 55% at both, as in every earlier release. The
+sign-off command reads 1.29 mW of leakage at TT for the whole block,
+macros included, of 57.6 mW at full load at 1.2 GHz (run R032).
 The static drop is 2.09% per rail at 1.2 GHz, with the macro powers
 scaled by 1.2 / 1.0625, and 1.85% at 1.0625 GHz, against the limit of
 3%.

@@ -70,6 +70,7 @@ the session reports, and the boundary timing at the trial top stayed
 within 0.4 ps of flat timing at both grades. The power is power runs
 P016 (1.0625 GHz) and P017 (1.2 GHz).
 
-Not run in R032: the release run from a clean checkout (R034), and CI
-on the record's commit. The DRC deck ran on 56 of the die's 280 windows,
-as in earlier releases.
+Not run in R032: the release run from a clean checkout, which is run
+R034, and CI on the record's commit, which passed on commit ``c74536c``.
+The DRC deck ran on 56 of the die's 280 windows, as in earlier
+releases.

@@ -52,6 +52,7 @@ run that decided something has a record beside this table.
    R031  variant final, trials     +33.9     0        +5.1      0        n/a    11,191     r031_release_1_5_trials.rst
    R032  c74536c sign-off, grades  +33.9     0        +5.1      0        0      11,191     r032_release_1_5_record.rst
    R033  32df4a4 sign-off, three   +37.3     0        +6.5      0        0      11,103     r033_release_1_4_rebuilt.rst
+   R034  8c48b6b sign-off, grades  +33.9     0        +5.1      0        0      11,191     r034_release_1_5.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

@@ -24,7 +24,7 @@ Six releases stand, each with its commit and release run:
 | 1.2 | the function of 1.1 from the sources, a full-layer re-spin with the pins, outline, budgets and latencies of 1.1, and a fraction of its hold buffers and clock skew | `5a32ef7` | R022 |
 | 1.3 | release 1.2 with 5 ps of hold margin, restored by a timing change on its routed layout after flat timing of every endpoint at a trial top | `bb06a55` | R026 |
 | 1.4 | release 1.3 with a trigger interrupt (IRQ_STATUS and IRQ_ENABLE bit 4), made by metal alone on the spare cells of its routed layout | `32df4a4` | R030 |
-| 1.5 | the function of 1.4 from the sources, a new layout for the 1.2 GHz and 1.0625 GHz grades with the pins and outline of 1.4 | layout of `c74536c`, release commit to follow | R034, to follow |
+| 1.5 | the function of 1.4 from the sources, a new layout for the 1.2 GHz and 1.0625 GHz grades with the pins and outline of 1.4 | `8c48b6b` | R034 |
 
 ![Routed layout of release 1.5](doc/images/trigger_engine_1_5.png)
 
@@ -39,12 +39,12 @@ figure of each release. Release 1.0 figures come from its release run
 R016, release 1.1 figures from run R017, which its release run R018
 repeated, and the figures of releases 1.2, 1.3, 1.4 and 1.5 from their
 record runs R021, R025, R029 and R032 on commits `f0d4336`, `3a964ae`,
-`1d1219b` and `c74536c`. The release runs R022, R026 and R030 repeated
-the first three byte for byte from clean checkouts of commits `5a32ef7`,
-`bb06a55` and `32df4a4`, and release 1.5's release run R034 is to
-follow. Where a figure of release 1.5 depends on the grade, it is given
-for 1.2 GHz and then for 1.0625 GHz. Power figures are standard cells at TT from the bench's
-activity on each layout.
+`1d1219b` and `c74536c`, which their release runs R022, R026, R030 and
+R034 repeated byte for byte from clean checkouts of commits `5a32ef7`,
+`bb06a55`, `32df4a4` and `8c48b6b`. Where a figure of release 1.5
+depends on the grade, it is given for 1.2 GHz and then for 1.0625 GHz.
+Power figures are standard cells at TT from the bench's activity on each
+layout.
 
 | Target | Limit | 1.0 (R016) | 1.1 (R017) | 1.2 (R021) | 1.3 (R025) | 1.4 (R029) | 1.5 (R032) | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -107,8 +107,8 @@ SIGNOFF PASS for the three configurations in runs R029 and R030, and
 again when `make release RELEASE=1.4` rebuilt them from its commit (run
 R033). Release 1.5, the function of release 1.4 from the sources in
 a new layout for both grades: SIGNOFF PASS for both configurations in
-its record run R032, with every own check passing but the mask-alone
-power; its release run R034 is to follow.
+runs R032 and R034, with every own check passing in R034 but the
+mask-alone power of each grade.
 
 Open, so no release is **signed off**:
 
