@@ -1881,3 +1881,260 @@ The macro power of each load is reported beside the standard cells as an
 estimate from the typical-only SRAM views, and is not a target. Relaxed
 uncertainty, a hold margin taken from the locked 8 ps, a false or
 multicycle path or a setup margin given away are not used to meet them.
+
+15 Wide-notch derivative
+========================
+
+A second analyzer chip places a larger ADC capture block in the engine's
+slot. The slot is still a 1.5:1 L with the capture block in the
+upper-right notch, but the notch takes 50% of the width and 50% of the
+height. The chip runs its channels at 8.5 GS/s, so the derivative serves
+the 1.0625 GHz grade alone. Its function, register map, latencies in
+cycles, pin edges and pin order, layers, budgets and power loads are
+those of release 1.6, and release 1.7 is release 1.6 and the derivative
+built side by side. The derivative's sign-off configuration is
+``trigger_engine_wide_notch``, with the limits of ``trigger_engine`` and an
+outline goal of at most 28,600 um2.
+
+The derivative is laid out from release 1.6's synthesized netlist, at the
+941 ps clock of its grade. Release 1.6 was synthesized for 833 ps, and the
+derivative's placed trial had +74.2 ps of setup slack at 941 ps after
+placement (run R041), so no report asks for a synthesis at 941 ps. One
+netlist serves both outlines, and the equivalence proof and the bench on
+the synthesized netlist stay release 1.6's.
+
+15.1 Outline
+------------
+
+The outline is derived from release 1.6's netlist in its floorplan, as
+the floorplan check measures it. The L-shaped core area is the bounding
+box's core less the notch, (W - 2.16)(H - 2.16) - (W - 1.08 - x)(H -
+1.08 - y) for a notch corner at (x, y), with the 1.08 um core margin. The
+table gives the derivation.
+
+.. table:: Outline derivation of the derivative
+
+   =================================================== =========================
+   Quantity                                            Value
+   =================================================== =========================
+   Standard cells of release 1.6's synthesis           8,300 um2 (58,700 cells)
+   Macros                                              2,743 um2
+   Starting utilization                                53%
+   L-shaped core area needed                           about 20,840 um2
+   L share of the bounding box (1 - 0.50 x 0.50)       0.75
+   Bounding box at 1.5:1 before the grid               206.9 x 137.9 um
+   Bounding box on the grid (3,832 sites, 511 rows)    206.928 x 137.970 um, 28,550 um2
+   Notch corner on the site and row grid               x 103.464 um, y 69.120 um
+   Notch                                               103.464 x 68.850 um
+   L-shaped core area                                  20,871 um2
+   Starting utilization on the grid                    52.9%
+   =================================================== =========================
+
+The notch's edges are snapped to the sites and rows, as in release 1.6,
+so the notch is 0.500 of the width and 0.499 of the height. The area
+goal of the limits counts the bounding box, 28,550 um2 against 28,600.
+
+15.2 Placement
+--------------
+
+The placement follows the data flow of section 6.2. The regions keep
+their order from the sample pins to the controller, and only their sizes
+change with the outline.
+
+.. table:: Regions of the derivative
+
+   ====================================== ===================================== ==============================
+   Region                                 Contents                              Derivative against 1.6
+   ====================================== ===================================== ==============================
+   below the notch, right                 input register, interpolator,         notch edge at y 69.1 um
+                                          crossing detection                    (72.1), from x 103.5 (118.1)
+   lower right and centre                 mask comparator array, segment        103.5 um wide under the
+                                          tables in its middle                  notch (78.7), 69.1 um high
+   centre                                 crossing dividers, clock recovery,    follows the notch corner,
+                                          TIE distribution                      14.6 um to the left
+   upper-left arm, along the top edge     one Goertzel and four histogram       arm 103.5 um wide (118.1)
+                                          macros, spectrum units
+   left edge                              second Goertzel macro, record FIFO,   Goertzel added
+                                          trigger and record output registers
+   bottom left                            APB slave, synchronizers, register    unchanged
+                                          file, frame and vertex macros, mask
+                                          arming
+   ====================================== ===================================== ==============================
+
+15.3 Macros
+-----------
+
+Release 1.6 stands its six two-port macros in a row along the top edge
+of the upper-left arm, each 8.36 um wide with a 10 um channel on its
+right, which takes 110.2 um. The derivative's arm leaves 98.4 um between
+the core edge clearance on the left and the notch clearance on the
+right, which holds five. Three arrangements were weighed:
+
+* two macros facing each other across one channel halve each macro's
+  channel, which holds its logic and the hold buffers at its inputs
+  (about five for an input, section 10.3);
+* a second row of three in the arm takes 35 um of the arm's 68 um
+  height next to the centre, where the clock recovery and the TIE
+  distribution stand;
+* the second Goertzel state memory below the first on the left edge
+  keeps every channel at 10 um. Its channel continues that of the first
+  Goertzel, the two spectrum units stay side by side, and the memory
+  that moves comes nearer the frame that its states are copied into.
+
+The third is used. The settings give the arrangement by group and
+count, and the macro script takes the macros in name order, so the row
+holds Goertzel 0 and the four histograms and the column below it holds
+Goertzel 1. The record FIFO stays centred between the frame and the
+lowest macro above it, beside the ``trg_`` pins. Every macro faces right
+(MY). The table gives the places.
+
+.. table:: Macro places of the derivative
+
+   ============================== ============================ ============================
+   Macro                          Lower-left corner, um        Release 1.6
+   ============================== ============================ ============================
+   Goertzel states 0              (3.080, 106.896)             (3.080, 100.176)
+   Goertzel states 1              (3.080, 76.896)              (21.440, 100.176)
+   histogram of lane k            (21.440 + 18.36 k, 101.328)  (39.800 + 18.36 k, 94.560)
+   record FIFO                    (3.080, 29.808)              (3.080, 38.640)
+   frame                          (3.080, 3.120)               (3.080, 3.120)
+   vertex                         (29.800, 3.120)              (29.800, 3.120)
+   ============================== ============================ ============================
+
+15.4 Pins
+---------
+
+Each pin stays on release 1.6's edge and in release 1.6's order along
+it. The clock and the samples start 6 um from the notch's left corner on
+its lower edge, as in release 1.6, and so move with the notch. The
+controller pins on the left edge and the APB and reset pins on the bottom
+edge stand at release 1.6's places. The scan pins are spread in chain
+order over the first 196.83 um of the bottom edge, release 1.6's width,
+so that they keep their order among the APB pins. A check compares the
+hand-off abstract with release 1.6's abstract, edge by edge.
+
+.. table:: Pins of the derivative
+
+   ========================= ======= ================================= ================================
+   Edge                      Pins    Derivative                        Release 1.6
+   ========================= ======= ================================= ================================
+   notch lower edge, M5      82      x 109.45 to 167.77 um, y 68.92    x 124.09 to 182.41 um, y 71.89
+   left edge, M4             68      y 38.89 to 58.96 um               same
+   bottom edge, M5           154     x 6.06 to 188.46 um               same
+   ========================= ======= ================================= ================================
+
+15.5 Power grid
+---------------
+
+The grid is release 1.6's (section 7.3) over the new L: rails on M1 and
+M2, M8 straps between rails, and M9 straps of 0.80 um at a 7.2 um pitch
+from the same offset, so the block's supply pins are again the M9 straps.
+The macros set the drop. A register file is 8.36 um wide, so it meets a
+strap of each net within 3.6 um of its centre, wherever it stands, and
+the worst stripe current of section 7.3 gives at most 0.525 mA x (11.6 +
+5.07 x 3.6) ohm = 15.7 mV, or 2.2% of the supply. Both Goertzel state
+memories stand at x = 3.08 um, the place of Goertzel 0 in release 1.6,
+whose worst net read 13.4 mV (1.9%). The derivative is therefore expected
+to drop about 1.9% at full load, against 1.85% for release 1.6 at
+1.0625 GHz and the 3% limit.
+
+15.6 Clock structure
+--------------------
+
+The tree is built as in release 1.6 (sections 7.2 and 10.3), rooted at
+the ``clk`` pin, which now stands at (109.45, 68.92) um. The unit gates
+stand near the root, each macro's gate beside its macro, and each macro
+is clocked 20 ps ahead of the mean core register at FF. The root is more
+central than release 1.6's: the farthest register clusters, in the
+upper-left and lower-left corners, lie 172 um from it by Manhattan
+distance, against 190 um in release 1.6, so the insertion delay and the
+skew are expected to be no larger. The skew goal stays 25 ps.
+
+15.7 Port budgets
+-----------------
+
+The budgets are release 1.6's at 941 ps (section 7.1), and the placed
+trial puts the port registers as close to their pins. The table gives
+the farthest register from each port in the placed trial.
+
+.. table:: Port paths of the derivative
+
+   ============================ ========= ======================== ========================
+   Path                         Budget    Derivative, run R041     Release 1.6, run R039
+   ============================ ========= ======================== ========================
+   ``smp_data[0]``, first pin   330 ps    4.9 um                   2.2 um
+   ``smp_data[79]``, last pin   330 ps    34.4 um                  23.4 um
+   ``trg_rec_data[0]``          470 ps    19.2 um                  11.9 um
+   ``trg_sync``                 470 ps    38.0 um                  38.4 um
+   ``trg_out``, three loads     470 ps    86.5 um                  74.2 um
+   ============================ ========= ======================== ========================
+
+At 941 ps a wire of 100 um costs about 30 ps at SS, so each port path
+keeps most of the 583 ps (samples) or 443 ps (controller) that its
+budget leaves.
+
+15.8 Differences from release 1.6
+---------------------------------
+
+The table lists every difference and its reason.
+
+.. table:: Derivative against release 1.6
+
+   =========================== =========================== ============================ ==========================
+   Item                        Release 1.6                 Derivative                   Reason
+   =========================== =========================== ============================ ==========================
+   outline                     196.83 x 131.22 um, notch   206.928 x 137.970 um, notch  capture block
+                               40% x 45%                   50% x 50%
+   macro arrangement           six in the top row          five in the top row, one     arm width (section 15.3)
+                                                           below on the left edge
+   record FIFO                 y 38.64 um                  y 29.81 um                   centred below the column
+   sample and clock pins       from x 124.09 um            from x 109.45 um             notch corner
+   layout clock                833 ps                      941 ps                       one grade
+   sign-off configurations     1.2 GHz and 1.0625 GHz      1.0625 GHz                   one grade
+   =========================== =========================== ============================ ==========================
+
+The settings of the derivative hold only its outline and its macro
+arrangement. The floorplan, macro, pin, power grid and clock scripts are
+release 1.6's, which find the notch, the macros and the pins by query.
+
+15.9 Targets
+------------
+
+The targets of the derivative are given in the table. Timing is judged at
+the 1.0625 GHz grade, and power with release 1.6's loads of that grade.
+
+.. table:: Targets of the derivative
+
+   ============================== ===================== ======================================= ===================
+   Figure                         Release 1.6 (R036)    Derivative                              Checked by
+   ============================== ===================== ======================================= ===================
+   outline                        1.5:1 L, notch 40% x  1.5:1 L, notch 50% x 50%, at most       goal, hand-off check
+                                  45%, 25,828 um2       28,600 um2
+   starting utilization of the    53.6%                 53%, within the check's 2 points        floorplan check
+   L-shaped core
+   setup slack at SS, 941 ps      +135.6 ps             at least +20 ps                         goal
+   hold slack at FF and SS,       +6.6 / +19.5 ps       at least +5 ps                          goal
+   both modes
+   flat timing at the trial top   none negative         none negative                           flat check
+   core clock skew at SS          24.0 ps               at most 25 ps                           goal
+   hold-buffer cells              1,326                 at most 1,500, by class                 hold-buffer check
+   SLVT share of cells            5.0%                  at most 28%                             floorplan check
+   pins                           304 on their edges    304 on release 1.6's edges in its       pin order check
+                                                        order
+   flip-flops in scan chains,     9,336 of 9,336,       every flip-flop but the spares, at      floorplan check,
+   behind clock gates             97.2%                 least 90%                               clock gating check
+   static drop per rail           1.85%                 at most 3%                              sign-off ``ir``
+   standard-cell power at TT,     17.49 / 1.83 /        each at most 3% above release 1.6's     power check
+   full / idle / mask alone       11.00 mW              (18.01 / 1.88 / 11.33 mW), idle at
+                                                        most 15%
+   mask-alone share of full load  62.9%                 reported, listed while above 55%        power check
+   trigger and loop latency       10 and 11 cycles      10 and at most 14 cycles                bench
+   hand-off constraints read      within 0.05 and       within 1 and 5 ps                       own checks
+   alone, boundary at the trial   0.3 ps
+   top
+   ============================== ===================== ======================================= ===================
+
+No timing margin is given away to meet them. The uncertainty, the 5 ps
+hold margin and the 20 ps setup goal stay, and no false or multicycle
+path is added. The macro power is reported beside the standard cells as
+an estimate from the typical-only SRAM views.
