@@ -74,7 +74,7 @@ $(EQ_DIR)/passed: $(BUILD)/hash/equivalence.sha256
 	$(call timed,equivalence_reference,$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACROS)) \
 	  -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/findings.txt $(RTL))
 	cp $(SCAN_STITCH:.odb=.v) $(EQ_DIR)/in/netlist.v
-	cp -r $(BUILD)/synth/hints $(EQ_DIR)/in/hints
+	cp -r $(dir $(SYNTH))hints $(EQ_DIR)/in/hints
 	cp $(EQ_LIBS) $(EQ_MACROS) $(EQ_DIR)/in/
 	sed -e 's|@DESIGN@|$(DESIGN)|g' \
 	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(addprefix in/,$(notdir $(EQ_LIBS) $(EQ_MACROS))))|' \
