@@ -4,7 +4,11 @@
 # ------------------------------------------------------------------------------
 
 DESIGN       := trigger_engine
-BUILD        := build
+# A derivative in another outline (VARIANT=wide_notch) is laid out from the
+# release's synthesis in a build folder of its own, with the settings of
+# flow/settings_VARIANT.tcl over the release's
+VARIANT      ?=
+BUILD        := build$(if $(VARIANT),/$(VARIANT))
 LOGS         := $(BUILD)/logs
 REPORTS      := $(BUILD)/reports
 # The kit comes from the flow installation that $FLOW_HOME names
@@ -13,30 +17,40 @@ $(error FLOW_HOME must name the flow installation that holds the ASAP7 platform)
 endif
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS      ?= 8
+export FLOW_VARIANT := $(VARIANT)
 
 # A fresh checkout has no build folder
 $(shell mkdir -p $(BUILD))
 
 RELEASE_RTL  := rtl/trigger_pkg.sv $(filter-out rtl/trigger_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL          := $(RELEASE_RTL)
+ifeq ($(VARIANT),)
 # The layout closes at the clock of the 1.2 GHz grade, and the 1.0625 GHz
 # grade is signed off on the same layout
 SDC_FUNC     := constraints/$(DESIGN)_1200_func.sdc
 SDC_SHIFT    := constraints/$(DESIGN)_1200_shift.sdc
 GRADE_SDCS   := $(foreach mode,func shift,constraints/$(DESIGN)_$(mode).sdc constraints/$(DESIGN)_1200_$(mode).sdc)
+else
+# A derivative serves the 1.0625 GHz grade alone and closes at its clock
+SDC_FUNC     := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT    := constraints/$(DESIGN)_shift.sdc
+GRADE_SDCS   := $(foreach mode,func shift,constraints/$(DESIGN)_$(mode).sdc)
+GRADE        ?= standard
+endif
 
 # Speed grade of the own checks that time the block: fast (1.2 GHz) or
 # standard (1.0625 GHz)
 GRADE        ?= fast
 GRADE_TAG    := $(if $(filter fast,$(GRADE)),_1200,)
 GRADE_PERIOD := $(if $(filter fast,$(GRADE)),0.833,0.941)
-SETTINGS     := flow/settings.tcl flow/load.tcl
+SETTINGS     := flow/settings.tcl flow/load.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
+FLOORPLAN_ARGS := $(addprefix --settings ,$(filter flow/settings%,$(SETTINGS))) $(if $(VARIANT),--outline $(VARIANT))
 
 # ------------------------------------------------------------------------------
 # Stage results
 # ------------------------------------------------------------------------------
 
-SYNTH        := $(BUILD)/synth/$(DESIGN).v
+SYNTH        := $(if $(VARIANT),build,$(BUILD))/synth/$(DESIGN).v
 FLOORPLAN    := $(BUILD)/floorplan/2_1_floorplan.odb
 MACROS       := $(BUILD)/floorplan/2_2_macros.odb
 PINS         := $(BUILD)/floorplan/2_3_pins.odb
@@ -98,13 +112,19 @@ SIGNOFF_ARGS ?=
 GRADE_CHECKS := check_handoff_sdc trial_top_timing flat_timing power
 OWN_CHECKS   := check_floorplan check_handoff compare_lef clock_gating hold_buffers scan_sim reset_sim $(GRADE_CHECKS)
 
+DERIVATIVE   := wide_notch
+
 signoff:
 	$(MAKE) all handoff
+	$(MAKE) VARIANT=$(DERIVATIVE) all handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN)_1200.toml -j $(THREADS) --out $(SIGNOFF_OUT)_1200 $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_$(DERIVATIVE).toml -j $(THREADS) --out $(SIGNOFF_OUT)_$(DERIVATIVE) \
+	  $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) GRADE=fast || status=1; \
 	$(MAKE) -k $(GRADE_CHECKS) GRADE=standard || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) VARIANT=$(DERIVATIVE) || status=1; \
 	exit $$status
 
 clean:
@@ -156,8 +176,14 @@ INPUTS_equivalence  := $(SCAN_STITCH) $(SYNTH) $(RTL) $(EQ_JOB)
 # Synthesis
 # ------------------------------------------------------------------------------
 
+ifeq ($(VARIANT),)
 $(SYNTH): $(BUILD)/hash/synth.sha256
 	$(call synthesize,$(BUILD)/synth,$(RTL),1_synth)
+else
+# The release's own build keeps the netlist current
+$(SYNTH): FORCE
+	$(MAKE) VARIANT= synth
+endif
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -221,8 +247,8 @@ $(FINAL): $(BUILD)/hash/final.sha256
 	$(call layout,final,$(ECO),$(SDC_FUNC))
 
 # Signals on M1 to M7 and supply straps on M8 and M9, with the floorplan targets
-$(REPORTS)/6_1_final.floorplan.txt: $(FINAL) $(MACROS) scripts/check_floorplan.py flow/settings.tcl
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+$(REPORTS)/6_1_final.floorplan.txt: $(FINAL) $(MACROS) scripts/check_floorplan.py $(SETTINGS)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_ARGS) \
 	  --def $(FINAL_DEF) --floorplan-def $(MACROS:.odb=.def) > $@.new; \
 	status=$$?; cat $@.new; \
 	if [ $$status -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
@@ -259,7 +285,7 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_slow.lib scripts/handoff_lef.py
 
 # The hand-off abstract: the L outline, an open notch and reachable pins
 check_handoff: $(HANDOFF)/$(DESIGN).lef scripts/check_handoff_lef.py
-	python3 scripts/check_handoff_lef.py $<
+	python3 scripts/check_handoff_lef.py $< $(if $(VARIANT),--outline $(VARIANT))
 
 # The check must fail on an abstract that breaks those targets
 test_check_handoff: scripts/check_handoff_lef.py
@@ -268,6 +294,10 @@ test_check_handoff: scripts/check_handoff_lef.py
 	  > $(LOGS)/test_check_handoff.log 2>&1; \
 	status=$$?; cat $(LOGS)/test_check_handoff.log; \
 	if [ $$status -ne 1 ]; then echo "the hand-off check passed a bad abstract"; exit 1; fi
+	python3 scripts/check_handoff_lef.py $(RELEASE_PINS) --outline wide_notch > $(LOGS)/test_check_handoff_notch.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|FAILED)' $(LOGS)/test_check_handoff_notch.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL notch' $(LOGS)/test_check_handoff_notch.log; then \
+	  echo "the hand-off check passed release 1.5's notch as the derivative's"; exit 1; fi
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF)
@@ -360,12 +390,12 @@ checks: $(BUILD)/hash/checks.sha256
 
 # Floorplan and scan targets on the stitched placement
 check_floorplan: $(SCAN_STITCH) $(MACROS)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py $(FLOORPLAN_ARGS) \
 	  --def $(SCAN_STITCH:.odb=.def) --floorplan-def $(MACROS:.odb=.def)
 
 # The same on the detailed placement
-$(REPORTS)/3_3_detail_place.floorplan.txt: $(DETAIL_PLACE) $(MACROS) scripts/check_floorplan.py flow/settings.tcl
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+$(REPORTS)/3_3_detail_place.floorplan.txt: $(DETAIL_PLACE) $(MACROS) scripts/check_floorplan.py $(SETTINGS)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_ARGS) \
 	  --def $(DETAIL_PLACE:.odb=.def) --floorplan-def $(MACROS:.odb=.def) > $@.new; \
 	status=$$?; cat $@.new; \
 	if [ $$status -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
@@ -379,6 +409,13 @@ test_check_floorplan:
 	  > $(LOGS)/test_check_floorplan.log 2>&1; \
 	status=$$?; cat $(LOGS)/test_check_floorplan.log; \
 	if [ $$status -ne 1 ]; then echo "the floorplan check passed a bad placement"; exit 1; fi
+ifneq ($(VARIANT),)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_ARGS) --def build/place/3_2_scan_stitch.def \
+	  --floorplan-def build/floorplan/2_2_macros.def > $(LOGS)/test_check_floorplan_outline.log 2>&1; \
+	status=$$?; grep -E '^FAIL (aspect|notch|utilization)' $(LOGS)/test_check_floorplan_outline.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL notch:' $(LOGS)/test_check_floorplan_outline.log; then \
+	  echo "the floorplan check passed the release's placement as the derivative's"; exit 1; fi
+endif
 
 equivalence: $(EQ_DIR)/passed
 
@@ -387,7 +424,7 @@ test_equivalence: $(EQ_DIR)/passed
 
 # Early sign-off on the stitched placement
 early: $(SCAN_STITCH)
-	signoff run signoff/$(DESIGN)_1200.toml --early $(SCAN_STITCH:.odb=.def)
+	signoff run signoff/$(DESIGN)$(if $(VARIANT),_$(VARIANT),_1200).toml --early $(SCAN_STITCH:.odb=.def)
 
 # ------------------------------------------------------------------------------
 # Power, clock gating, scan and reset on the netlist
@@ -457,7 +494,7 @@ $(POWER_DIR)/%.instances.json: $(POWER_DIR)/%.pins.saif flow/power.tcl
 
 power: $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).instances.json) scripts/power_report.py
 	python3 scripts/power_report.py --netlist $(VERIFY_NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
-	  --folder $(POWER_DIR) --output $(POWER_DIR)/power.txt --grade $(GRADE)
+	  --folder $(POWER_DIR) --output $(POWER_DIR)/power.txt --grade $(GRADE) $(if $(VARIANT),--derivative $(VARIANT))
 
 # Without its activity file the power run must fail
 test_power:
@@ -801,8 +838,8 @@ release:
 	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))
 	$(MAKE) -C $(RELEASE_TREE) $(RELEASE_GOALS)
 
-$(BUILD)/releases/1.5/build/handoff/$(DESIGN).lef:
-	$(MAKE) release RELEASE=1.5 RELEASE_GOALS="all handoff"
+$(BUILD)/releases/%/build/handoff/$(DESIGN).lef:
+	$(MAKE) release RELEASE=$* RELEASE_GOALS="all handoff"
 
 # ------------------------------------------------------------------------------
 # Pins and outline against release 1.5
@@ -811,28 +848,42 @@ $(BUILD)/releases/1.5/build/handoff/$(DESIGN).lef:
 .PHONY: compare_lef test_compare_lef release_pins
 
 # Release 1.5's abstract without its obstructions, as make release_pins
-# writes it from that release's own build
+# writes it from that release's own build. The derivative's pins keep
+# release 1.6's edges and their order along each edge.
 RELEASE_PINS := tests/cases/release_1_5_pins.lef
+ORDER_PINS   := tests/cases/release_1_6_pins.lef
 
+ifeq ($(VARIANT),)
 compare_lef: $(HANDOFF)/$(DESIGN).lef $(RELEASE_PINS) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --reference $(RELEASE_PINS) --changed $<
+else
+compare_lef: $(HANDOFF)/$(DESIGN).lef $(ORDER_PINS) scripts/compare_lef.py
+	python3 scripts/compare_lef.py --reference $(ORDER_PINS) --changed $< --order
+endif
 
 # The pins of release 1.5 stand at its places
 flow/released_pins.tcl: $(RELEASE_PINS) scripts/pin_table.py
 	python3 scripts/pin_table.py --lef $< --ports 'apb_*' rst_n 'trg_*' --output $@
 
-release_pins: $(BUILD)/releases/1.5/build/handoff/$(DESIGN).lef
-	{ echo "# Pins and outline of the release 1.5 abstract, written by make release_pins"; \
+# make release_pins PINS_RELEASE=1.6 writes the pins of another release
+PINS_RELEASE ?= 1.5
+
+release_pins: $(BUILD)/releases/$(PINS_RELEASE)/build/handoff/$(DESIGN).lef
+	{ echo "# Pins and outline of the release $(PINS_RELEASE) abstract, written by make release_pins"; \
 	  awk '$$1 == "OBS" { inside = 1 } inside && $$1 == "LAYER" { layer = $$2 } \
-	    !inside || layer == "OVERLAP" || $$1 == "OBS" || $$1 == "END" { print }' $<; } > $(RELEASE_PINS)
+	    !inside || layer == "OVERLAP" || $$1 == "OBS" || $$1 == "END" { print }' $<; } \
+	  > tests/cases/release_$(subst .,_,$(PINS_RELEASE))_pins.lef
 
 # The comparison must fail on a copy of an abstract with one pin moved
 COMPARE_LEF_CASE := tests/cases/check_handoff_bad/$(DESIGN).lef
 
-test_compare_lef: $(COMPARE_LEF_CASE) scripts/compare_lef.py
+test_compare_lef: $(COMPARE_LEF_CASE) $(ORDER_PINS) scripts/compare_lef.py
 	@mkdir -p $(LOGS)
 	sed -E '0,/^( *RECT +)([0-9.]+)/s//\11\2/' $< > $(LOGS)/moved_pin.lef
 	@if cmp -s $< $(LOGS)/moved_pin.lef; then echo "no pin was moved"; exit 1; fi
 	@if python3 scripts/compare_lef.py --reference $< --changed $(LOGS)/moved_pin.lef; then \
 	  echo "the comparison passed a moved pin"; exit 1; fi
-	@echo "PASS test_compare_lef: the comparison fails on a moved pin"
+	sed 's/smp_data\[0\]/@/g; s/smp_data\[1\]/smp_data[0]/g; s/@/smp_data[1]/g' $(ORDER_PINS) > $(LOGS)/swapped_pins.lef
+	@if python3 scripts/compare_lef.py --reference $(ORDER_PINS) --changed $(LOGS)/swapped_pins.lef --order; then \
+	  echo "the order comparison passed two swapped pins"; exit 1; fi
+	@echo "PASS test_compare_lef: the comparison fails on a moved pin, and the order comparison on two swapped pins"

@@ -44,7 +44,7 @@ foreach name [concat clk $samples] {
 if {[llength [get_ports {scan_in[*]}]] != $scan_chains} {
   error "the design has [llength [get_ports {scan_in[*]}]] scan inputs, not $scan_chains"
 }
-set pitch [expr {($die_width - 2 * $pin_corner_clearance) / $scan_chains}]
+set pitch [expr {($scan_pin_span - 2 * $pin_corner_clearance) / $scan_chains}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set x [expr {$pin_corner_clearance + ($chain + 0.5) * $pitch}]
   place_pin -pin_name "scan_in\[$chain\]"  -layer $pin_layer_vertical \
@@ -53,7 +53,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     -location [list [on_track [expr {$x + 0.5}]] 0] -force_to_die_boundary
 }
 place_pin -pin_name scan_en -layer $pin_layer_vertical \
-  -location [list [on_track [expr {$die_width / 2}]] 0] -force_to_die_boundary
+  -location [list [on_track [expr {$scan_pin_span / 2}]] 0] -force_to_die_boundary
 
 # ------------------------------------------------------------------------------
 # Released pins

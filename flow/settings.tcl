@@ -49,6 +49,14 @@ set macro_channel          10.000
 set macro_edge_clearance   2.000
 set macro_row_halo         1.080
 
+# Arrangement as groups and counts, taken in name order: the top row runs
+# right from the upper-left corner, and the left column runs down from
+# below the row's first macro. The record FIFO stands between the lowest
+# of them and the frame.
+set macro_top_row          {goertzel 2 histograms 4}
+set macro_left_column      {}
+set macro_column_gap       2.000
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -58,6 +66,10 @@ set pin_layer_vertical     M5
 set pin_pitch_notch        0.720
 set pin_notch_clearance    0.200
 set pin_corner_clearance   6.000
+
+# Scan pins spread over the bottom edge of release 1.0's outline, so that a
+# wider outline keeps their order among the released APB pins
+set scan_pin_span          196.830
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -170,3 +182,12 @@ set clock_trim_levels      3
 
 set filler_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set picture_width          800
+
+# ------------------------------------------------------------------------------
+# Derivative
+# ------------------------------------------------------------------------------
+
+# A derivative in another outline overrides some of the values above
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] settings_$::env(FLOW_VARIANT).tcl]
+}

@@ -16,8 +16,6 @@ from collections import defaultdict
 # ------------------------------------------------------------------------------
 
 ASPECT             = 1.5
-NOTCH_WIDTH_SHARE  = 0.40
-NOTCH_HEIGHT_SHARE = 0.45
 SHARE_TOLERANCE    = 0.01
 UTILIZATION        = 53.0
 UTILIZATION_MARGIN = 2.0
@@ -30,6 +28,12 @@ RAIL_LAYERS        = {"M1", "M2"}
 CLOCK_PORTS        = {"clk", "apb_pclk"}
 LOCAL_FANOUT       = 16
 SLVT_SHARE         = 28.0
+
+# Notch of each outline, as shares of the width and the height
+NOTCHES = {
+    "release":    (0.40, 0.45),
+    "wide_notch": (0.50, 0.50),
+}
 
 # Edge of each port group, first match wins
 PIN_SIDES = [
@@ -63,13 +67,15 @@ class Failures:
 # Readers
 # ------------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """Values of the settings files, each later file overriding the earlier."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2).strip("{}")
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+                if found:
+                    settings[found.group(1)] = found.group(2).strip("{}")
     return settings
 
 
@@ -336,7 +342,9 @@ def trace_chains(netlist, design):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings file; a derivative's own follows the release's")
+    parser.add_argument("--outline", choices=sorted(NOTCHES), default="release")
     parser.add_argument("--def", dest="def_path", required=True, help="placed design")
     parser.add_argument("--floorplan-def", required=True, help="design as synthesized, in its floorplan")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
@@ -349,6 +357,7 @@ def main():
     design = read_def(arguments.def_path)
     start = read_def(arguments.floorplan_def)
     failures = Failures()
+    notch_width_share, notch_height_share = NOTCHES[arguments.outline]
 
     # Outline and notch
     die = design["die"]
@@ -362,8 +371,8 @@ def main():
     share_x = (notch[2] - notch[0]) / width
     share_y = (notch[3] - notch[1]) / height
     failures.report(notch[2] == die[2] and notch[3] == die[3]
-                    and abs(share_x - NOTCH_WIDTH_SHARE) <= SHARE_TOLERANCE
-                    and abs(share_y - NOTCH_HEIGHT_SHARE) <= SHARE_TOLERANCE,
+                    and abs(share_x - notch_width_share) <= SHARE_TOLERANCE
+                    and abs(share_y - notch_height_share) <= SHARE_TOLERANCE,
                     "notch", f"upper right, {share_x:.3f} of the width and {share_y:.3f} of the height")
 
     blocked = {kind for kind, box in design["blockages"] if kind != "PLACEMENT" and box == notch}

@@ -8,14 +8,19 @@ import argparse
 import re
 import sys
 
-NOTCH_WIDTH_SHARE  = 0.40
-NOTCH_HEIGHT_SHARE = 0.45
 TOLERANCE          = 0.5
+SHARE_TOLERANCE    = 0.01
 EDGE_REACH         = 0.005
 
 # Spacing to wide metal on M4 to M7, which the router applies to every
 # obstruction; coordinates carry three decimals, hence the margin.
 PIN_CLEARANCE      = 0.072 - 0.0005
+
+# Notch of each outline, as shares of the width and the height
+NOTCHES = {
+    "release":    (0.40, 0.45),
+    "wide_notch": (0.50, 0.50),
+}
 
 PIN_SIDES = [
     (re.compile(r"^(smp_|clk$)"), "notch"),
@@ -89,7 +94,9 @@ def overlaps(box, area):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off LEF of the block")
     parser.add_argument("lef")
+    parser.add_argument("--outline", choices=sorted(NOTCHES), default="release")
     arguments = parser.parse_args()
+    notch_width_share, notch_height_share = NOTCHES[arguments.outline]
 
     size, overlap, pins, obstructions = read_lef(arguments.lef)
     misses = []
@@ -104,9 +111,14 @@ def main():
         print("FAILED: the abstract cannot be read")
         return 1
     width, height = size
-    notch = (width * (1 - NOTCH_WIDTH_SHARE), height * (1 - NOTCH_HEIGHT_SHARE), width, height)
+    notch = (width * (1 - notch_width_share), height * (1 - notch_height_share), width, height)
     if overlap is not None and len(overlap) == 6:
         notch = (overlap[3][0], overlap[3][1], width, height)
+    share_x = (width - notch[0]) / width
+    share_y = (height - notch[1]) / height
+    report(abs(share_x - notch_width_share) <= SHARE_TOLERANCE and abs(share_y - notch_height_share) <= SHARE_TOLERANCE,
+           "notch", "%.3f of the width and %.3f of the height, target %.2f and %.2f"
+           % (share_x, share_y, notch_width_share, notch_height_share))
 
     # Outline
     expected = [(0, 0), (width, 0), (width, notch[1]), (notch[0], notch[1]), (notch[0], height), (0, height)]

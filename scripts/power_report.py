@@ -33,6 +33,17 @@ TARGETS   = {
     "standard": {"workload": 17.90e-3, "idle": 2.42e-3, "mask_alone": 11.51e-3},
     "fast":     None,
 }
+
+# A derivative of release 1.6 at the standard grade, against that release's
+# figures of run R036: each load at most 3% above them, and the shares are
+# held only to the limits.
+DERIVED   = {
+    "wide_notch": {
+        "release": "1.6",
+        "earlier": {"workload": 17.491e-3, "idle": 1.826e-3, "mask_alone": 11.004e-3},
+        "targets": {"workload": 18.01e-3, "idle": 1.88e-3, "mask_alone": 11.33e-3},
+    },
+}
 UNITS     = ["u_front", "u_mask", "u_trigger", "u_hits", "u_jitter", "u_regs", "u_apb"]
 GROUPS    = UNITS + ["clock tree", "top"]
 CLOCKS    = ["clk", "apb_pclk"]
@@ -300,6 +311,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--grade", choices=sorted(EARLIER), required=True,
                         help="speed grade of the loads, for the targets")
+    parser.add_argument("--derivative", choices=sorted(DERIVED),
+                        help="derivative whose targets replace the grade's")
     arguments = parser.parse_args()
 
     loads = [FULL_LOAD] + list(LIMITS)
@@ -365,26 +378,34 @@ def main():
         lines.append(f"{verdict} power_{load}: {1e3 * cells[load]:.3f} mW, {100 * share:.1f}% of full load "
                      f"({1e3 * cells[FULL_LOAD]:.3f} mW), limit {100 * limit:.0f}%")
 
-    # Against release 1.5, at the precision of its figures
+    # Against the earlier release, at the precision of its figures
+    release = RELEASE
     earlier = EARLIER[arguments.grade]
     targets = TARGETS[arguments.grade]
+    if arguments.derivative:
+        release = DERIVED[arguments.derivative]["release"]
+        earlier = DERIVED[arguments.derivative]["earlier"]
+        targets = DERIVED[arguments.derivative]["targets"]
     for load in loads:
         figure = round(1e3 * cells[load], 2)
         before = 1e3 * earlier[load]
         if targets is None:
             verdict = "PASS" if figure < round(before, 2) else "FAIL"
-            bound = f"below release {RELEASE}'s {before:.2f} mW"
+            bound = f"below release {release}'s {before:.2f} mW"
         else:
             verdict = "PASS" if figure <= 1e3 * targets[load] else "FAIL"
-            bound = f"target {1e3 * targets[load]:.2f} mW, release {RELEASE} {before:.2f} mW"
+            bound = f"target {1e3 * targets[load]:.2f} mW, release {release} {before:.2f} mW"
         failed = failed or verdict == "FAIL"
         lines.append(f"{verdict} power_target_{load}: {figure:.2f} mW, {bound}")
     for load in LIMITS:
         share = round(100 * cells[load] / cells[FULL_LOAD], 1)
         before = round(100 * earlier[load] / earlier[FULL_LOAD], 1)
+        if arguments.derivative:
+            lines.append(f"INFO power_share_{load}: {share:.1f}% of full load, release {release} {before:.1f}%")
+            continue
         verdict = "PASS" if share <= before else "FAIL"
         failed = failed or verdict == "FAIL"
-        lines.append(f"{verdict} power_share_{load}: {share:.1f}% of full load, release {RELEASE} {before:.1f}%")
+        lines.append(f"{verdict} power_share_{load}: {share:.1f}% of full load, release {release} {before:.1f}%")
 
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -42,6 +42,9 @@ run_check lock           signoff_verdict trigger_engine PARTIAL --only lock,desi
 run_check model          python3 -m model.selftest
 run_check flow           make ci
 run_check early          signoff_verdict trigger_engine_1200 PARTIAL --early build/place/3_2_scan_stitch.def --out build/signoff/early
+run_check derivative     make ci VARIANT=wide_notch
+run_check early_wide     signoff_verdict trigger_engine_wide_notch PARTIAL --early build/wide_notch/place/3_2_scan_stitch.def \
+                           --out build/signoff/early_wide_notch
 
 echo
 echo "$passed passed, $failed failed"
