@@ -369,3 +369,37 @@ of run R035.
                  passes savings far smaller than the 13% more that the plan   drew 7.6%, 24% and 10% less than release 1.5 at 1.2 GHz,
                  expects there.                                               and the power note gives both grades' savings.
    ==== ======== ============================================================ ============================================================ ==========================
+
+10 Review of the wide-notch derivative
+======================================
+
+The plan of the derivative (specification section 15, as first written)
+was reviewed by a review that took no part in it and had only the
+customer's requirements, the derivative's requirements and the
+specification. It recomputed the outline and the utilization, the macro
+row, the record FIFO's place and the column's gaps, the pin counts, the
+drop at each register file's place, the clock distances, the port
+budgets and the power targets, and found them sound. The table lists the
+faults and their fixes.
+
+.. table:: Findings on the derivative
+
+   ==== ======== ============================================================ ============================================================ ==========================
+   Row  Severity Failing case                                                 Fix                                                          Covered by
+   ==== ======== ============================================================ ============================================================ ==========================
+   R63  medium   The notch corner was rounded to the nearest row, y 69.120    The floorplan script snaps the notch corner down to the      floorplan check
+                 um, which leaves a notch 68.850 um high, 0.499 of the        sites and rows, so the notch is never smaller than its       ``notch``, hand-off check
+                 137.970 um. A capture block of 50% of the height overlaps    share. The corner is now at y 68.850 um and the notch        ``notch``
+                 the engine's top row under the notch by 0.135 um.            69.120 um high, 0.501 of the height. Release 1.6's corner
+                                                                              is unchanged, since it fell on the grid both ways.
+   R64  medium   The targets hold the hand-off constraints within 1 ps and    No margin changes. The 1 ps and 5 ps are the limits that     flat check; own checks
+                 the boundary within 5 ps, against release 1.6's 0.05 and     the checks of release 1.6 already apply, and the table's     ``check_handoff_sdc``,
+                 0.3 ps, so a 5 ps loss at the boundary could eat the 5 ps    first column gives that release's measured figures. Hold     ``trial_top_timing``
+                 hold margin unseen.                                          at the top is held by the flat check, which times every
+                                                                              endpoint of the block flat in the trial top and fails on
+                                                                              any negative slack. Section 15.9 now says so.
+   R65  medium   The scan pins are spread over release 1.0's width, a         The span is a setting of the pin script (release 1.6's       pin order check
+                 setting that section 15.8 did not list, and a pin script     settings hold 196.83 um), and section 15.8 lists it. The
+                 that spread them over the derivative's 206.928 um would      order check compares every edge with release 1.6's
+                 move them past about four APB pins on the bottom edge.       abstract.
+   ==== ======== ============================================================ ============================================================ ==========================

@@ -1924,14 +1924,16 @@ table gives the derivation.
    L share of the bounding box (1 - 0.50 x 0.50)       0.75
    Bounding box at 1.5:1 before the grid               206.9 x 137.9 um
    Bounding box on the grid (3,832 sites, 511 rows)    206.928 x 137.970 um, 28,550 um2
-   Notch corner on the site and row grid               x 103.464 um, y 69.120 um
-   Notch                                               103.464 x 68.850 um
-   L-shaped core area                                  20,871 um2
-   Starting utilization on the grid                    52.9%
+   Notch corner, snapped down to the sites and rows    x 103.464 um, y 68.850 um
+   Notch                                               103.464 x 69.120 um
+   L-shaped core area                                  20,843 um2
+   Starting utilization on the grid                    53.0%
    =================================================== =========================
 
-The notch's edges are snapped to the sites and rows, as in release 1.6,
-so the notch is 0.500 of the width and 0.499 of the height. The area
+The notch's corner is snapped down to the sites and rows, so that the
+notch is never smaller than its share. It is 0.500 of the width and
+0.501 of the height, and release 1.6's corner, which fell on the grid,
+does not move. The area
 goal of the limits counts the bounding box, 28,550 um2 against 28,600.
 
 15.2 Placement
@@ -1946,10 +1948,10 @@ change with the outline.
    ====================================== ===================================== ==============================
    Region                                 Contents                              Derivative against 1.6
    ====================================== ===================================== ==============================
-   below the notch, right                 input register, interpolator,         notch edge at y 69.1 um
+   below the notch, right                 input register, interpolator,         notch edge at y 68.9 um
                                           crossing detection                    (72.1), from x 103.5 (118.1)
    lower right and centre                 mask comparator array, segment        103.5 um wide under the
-                                          tables in its middle                  notch (78.7), 69.1 um high
+                                          tables in its middle                  notch (78.7), 68.9 um high
    centre                                 crossing dividers, clock recovery,    follows the notch corner,
                                           TIE distribution                      14.6 um to the left
    upper-left arm, along the top edge     one Goertzel and four histogram       arm 103.5 um wide (118.1)
@@ -2018,7 +2020,7 @@ hand-off abstract with release 1.6's abstract, edge by edge.
    ========================= ======= ================================= ================================
    Edge                      Pins    Derivative                        Release 1.6
    ========================= ======= ================================= ================================
-   notch lower edge, M5      82      x 109.45 to 167.77 um, y 68.92    x 124.09 to 182.41 um, y 71.89
+   notch lower edge, M5      82      x 109.45 to 167.77 um, y 68.65    x 124.09 to 182.41 um, y 71.89
    left edge, M4             68      y 38.89 to 58.96 um               same
    bottom edge, M5           154     x 6.06 to 188.46 um               same
    ========================= ======= ================================= ================================
@@ -2042,7 +2044,7 @@ to drop about 1.9% at full load, against 1.85% for release 1.6 at
 --------------------
 
 The tree is built as in release 1.6 (sections 7.2 and 10.3), rooted at
-the ``clk`` pin, which now stands at (109.45, 68.92) um. The unit gates
+the ``clk`` pin, which now stands at (109.45, 68.65) um. The unit gates
 stand near the root, each macro's gate beside its macro, and each macro
 is clocked 20 ps ahead of the mean core register at FF. The root is more
 central than release 1.6's: the farthest register clusters, in the
@@ -2088,7 +2090,7 @@ The table lists every difference and its reason.
    macro arrangement           six in the top row          five in the top row, one     arm width (section 15.3)
                                                            below on the left edge
    record FIFO                 y 38.64 um                  y 29.81 um                   centred below the column
-   sample and clock pins       from x 124.09 um            from x 109.45 um             notch corner
+   sample and clock pins       from x 124.09 um, y 71.89   from x 109.45 um, y 68.65    notch corner
    layout clock                833 ps                      941 ps                       one grade
    sign-off configurations     1.2 GHz and 1.0625 GHz      1.0625 GHz                   one grade
    =========================== =========================== ============================ ==========================
@@ -2096,6 +2098,12 @@ The table lists every difference and its reason.
 The settings of the derivative hold only its outline and its macro
 arrangement. The floorplan, macro, pin, power grid and clock scripts are
 release 1.6's, which find the notch, the macros and the pins by query.
+Three of them were generalized for the derivative without changing
+release 1.6's result. The macro script takes the arrangement by group
+and count from the settings, the floorplan script snaps the notch corner
+down rather than to the nearest site and row, and the pin script spreads
+the scan pins over a span that release 1.6's settings give as 196.83 um,
+release 1.0's width, rather than over the die's width.
 
 15.9 Targets
 ------------
@@ -2129,12 +2137,14 @@ the 1.0625 GHz grade, and power with release 1.6's loads of that grade.
                                                         most 15%
    mask-alone share of full load  62.9%                 reported, listed while above 55%        power check
    trigger and loop latency       10 and 11 cycles      10 and at most 14 cycles                bench
-   hand-off constraints read      within 0.05 and       within 1 and 5 ps                       own checks
-   alone, boundary at the trial   0.3 ps
+   hand-off constraints read      within 0.05 and       within 1 and 5 ps, the limits of        own checks
+   alone, boundary at the trial   0.3 ps                release 1.6's checks
    top
    ============================== ===================== ======================================= ===================
 
-No timing margin is given away to meet them. The uncertainty, the 5 ps
+No timing margin is given away to meet them. Hold across the boundary
+is held by the flat check, which times every endpoint of the block flat
+in the trial top and fails on any negative slack. The uncertainty, the 5 ps
 hold margin and the 20 ps setup goal stay, and no false or multicycle
 path is added. The macro power is reported beside the standard cells as
 an estimate from the typical-only SRAM views.

@@ -23,14 +23,15 @@ source $platform/openRoad/make_tracks.tcl
 # Notch
 # ------------------------------------------------------------------------------
 
-# Edges snapped to the sites and rows, so that the capture block abuts the rows
+# Edges snapped down to the sites and rows, so that the capture block abuts
+# the rows and the notch is never smaller than its share
 set row_site     [[lindex [$block getRows] 0] getSite]
 set site_width   [expr {[$row_site getWidth]  / double($dbu)}]
 set row_height   [expr {[$row_site getHeight] / double($dbu)}]
 set notch_x      [expr {$die_width  * (1 - $notch_width_share)}]
 set notch_y      [expr {$die_height * (1 - $notch_height_share)}]
-set notch_left   [expr {$core_margin + round(($notch_x - $core_margin) / $site_width) * $site_width}]
-set notch_bottom [expr {$core_margin + round(($notch_y - $core_margin) / $row_height) * $row_height}]
+set notch_left   [expr {$core_margin + floor(($notch_x - $core_margin) / $site_width + 1e-6) * $site_width}]
+set notch_bottom [expr {$core_margin + floor(($notch_y - $core_margin) / $row_height + 1e-6) * $row_height}]
 puts "notch from x $notch_left um, y $notch_bottom um"
 
 # Placement and routing blockages on every layer
