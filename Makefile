@@ -76,7 +76,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: all synth floorplan place ci check signoff checks check_floorplan test_check_floorplan equivalence test_equivalence early picture clean
-.PHONY: cts route eco final gds handoff layout_picture readme_picture check_handoff test_check_handoff
+.PHONY: cts route eco final gds handoff layout_picture readme_picture derivative_pictures check_handoff test_check_handoff
 
 all: final gds layout_picture
 
@@ -137,12 +137,12 @@ clean:
 # ------------------------------------------------------------------------------
 
 # A stage reruns when the content of its inputs changes, not their dates: the
-# hashes are rewritten only when they differ.
+# hashes are rewritten only when they differ. Each make writes its own
+# temporary file, since a derivative's make checks the release's synthesis.
 .SECONDEXPANSION:
 $(BUILD)/hash/%.sha256: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(INPUTS_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -811,6 +811,16 @@ README_IMAGE := doc/images/$(DESIGN)_1_6.png
 
 readme_picture: $(LAYOUT_IMAGE)
 	convert $< -resize 640x440 -colors 256 PNG8:$(README_IMAGE)
+
+# The derivative's placed and routed pictures for its run records, reduced
+# in the same way
+DERIVATIVE_IMAGES := runs/images/$(DERIVATIVE)_placed.png runs/images/$(DERIVATIVE)_routed.png
+
+derivative_pictures:
+	$(MAKE) VARIANT=$(DERIVATIVE) picture layout_picture
+	@mkdir -p runs/images
+	convert build/$(DERIVATIVE)/place/$(DESIGN)_placed.png -resize 640x440 -colors 256 PNG8:runs/images/$(DERIVATIVE)_placed.png
+	convert build/$(DERIVATIVE)/$(DESIGN).png -resize 640x440 -colors 256 PNG8:runs/images/$(DERIVATIVE)_routed.png
 
 # ------------------------------------------------------------------------------
 # Earlier releases

@@ -9,12 +9,7 @@
 # those above it, is sized up a step, and one of the earliest register's
 # down, while the spread of the register clock arrivals at SS narrows; a
 # step that does not narrow it is taken back.
-# The steps are the tree's own cells. BUFx5 between BUFx4f and BUFx6f
-# drives less than BUFx4f, so a step up onto it made leaves later.
-set clock_ladders {
-  {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
-  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-}
+# The steps are the ladders of the settings.
 
 set register_clock_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"] {
@@ -43,9 +38,9 @@ proc clock_extremes {} {
 
 # The next size of a cell in its ladder, or nothing at the end
 proc next_size {master step} {
-  global clock_ladders
+  global clock_trim_ladders
   regexp {^([A-Za-z0-9]+)_(ASAP7_75t_\w+)$} $master all size library
-  foreach ladder $clock_ladders {
+  foreach ladder $clock_trim_ladders {
     set index [lsearch -exact $ladder $size]
     if {$index >= 0} {
       set next [lindex $ladder [expr {$index + $step}]]

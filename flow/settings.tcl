@@ -176,6 +176,14 @@ set macro_pin_strip_width  0.048
 set clock_trim_moves       40
 set clock_trim_levels      3
 
+# Sizes that the trim steps through, the tree's own cells. BUFx5 between
+# BUFx4f and BUFx6f drives less than BUFx4f, so a step up onto it made
+# leaves later.
+set clock_trim_ladders {
+  {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
