@@ -1898,7 +1898,7 @@ outline goal of at most 28,600 um2.
 
 The derivative is laid out from release 1.6's synthesized netlist, at the
 941 ps clock of its grade. Release 1.6 was synthesized for 833 ps, and the
-derivative's placed trial had +74.2 ps of setup slack at 941 ps after
+derivative's placed trial had +64.8 ps of setup slack at 941 ps after
 placement (run R041), so no report asks for a synthesis at 941 ps. One
 netlist serves both outlines, and the equivalence proof and the bench on
 the synthesized netlist stay release 1.6's.
@@ -2064,11 +2064,11 @@ the farthest register from each port in the placed trial.
    ============================ ========= ======================== ========================
    Path                         Budget    Derivative, run R041     Release 1.6, run R039
    ============================ ========= ======================== ========================
-   ``smp_data[0]``, first pin   330 ps    4.9 um                   2.2 um
-   ``smp_data[79]``, last pin   330 ps    34.4 um                  23.4 um
-   ``trg_rec_data[0]``          470 ps    19.2 um                  11.9 um
-   ``trg_sync``                 470 ps    38.0 um                  38.4 um
-   ``trg_out``, three loads     470 ps    86.5 um                  74.2 um
+   ``smp_data[0]``, first pin   330 ps    5.3 um                   2.2 um
+   ``smp_data[79]``, last pin   330 ps    37.5 um                  23.4 um
+   ``trg_rec_data[0]``          470 ps    20.6 um                  11.9 um
+   ``trg_sync``                 470 ps    39.2 um                  38.4 um
+   ``trg_out``, three loads     470 ps    87.2 um                  74.2 um
    ============================ ========= ======================== ========================
 
 At 941 ps a wire of 100 um costs about 30 ps at SS, so each port path

@@ -763,3 +763,48 @@ release 1.4's, so the pin table of the layout is unchanged.
 Not run for release 1.6: a bench or netlist run of its own beyond those
 of the sign-off command and the own checks, since the function is
 unchanged.
+
+11 Wide-notch derivative
+========================
+
+The derivative is release 1.6's synthesized netlist in another outline,
+so its sources, bench, cases and model are release 1.6's, and every run
+expects what it expected of release 1.6. Its sign-off configuration runs
+the twelve runs of the standard grade's design description on the RTL
+and on its own netlists, with the fast grade's three cases as extra runs
+for mutants and coverage, as the standard grade's configuration does.
+The equivalence check proves the synthesized netlist and the
+derivative's final netlist against the RTL, and CI proves its stitched
+netlist with the equivalence checker.
+
+The own checks run on the derivative's layout as on release 1.6's, with
+three that change for its outline. The table gives each with the bad
+input that it is seen to fail on.
+
+.. table:: Checks of the derivative's outline
+
+   ======================== ================================================ ==================================================
+   Check                    What it holds                                    Bad input
+   ======================== ================================================ ==================================================
+   floorplan check          notch 50% x 50% of the width and height, with    release 1.6's stitched placement with the
+                            every other floorplan and scan target            derivative's targets (``make test_check_floorplan
+                                                                             VARIANT=wide_notch``), which fails on the notch
+   hand-off check           the abstract's L with a 50% x 50% notch, open    release 1.5's abstract with the derivative's
+                            and with every pin reachable                     targets (``make test_check_handoff``)
+   pin order check          every pin on release 1.6's edge, in release      release 1.6's abstract with ``smp_data[0]`` and
+                            1.6's order along it                             ``smp_data[1]`` swapped (``make test_compare_lef``)
+   power check              each load at most 3% above release 1.6's,        release 1.5's power files of run R032, which fail
+                            idle at most 15%, shares reported                all three loads
+   ======================== ================================================ ==================================================
+
+The pin order check compares the derivative's abstract with release
+1.6's, written by ``make release_pins PINS_RELEASE=1.6`` from the build
+of ``make release RELEASE=1.6`` (run R040), whose pins equal release
+1.5's. The power check of the derivative reports the idle and
+mask-alone shares without holding them to release 1.6's, since the
+derivative's targets are its loads against release 1.6's.
+
+Not run for the derivative: a bench or netlist run of its own beyond
+those of the sign-off command and the own checks, since the function is
+release 1.6's, and the fast grade's timing, which the derivative does
+not serve.
