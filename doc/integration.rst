@@ -583,7 +583,7 @@ Standard cells only, as the targets count them.
    ================================= ================= ============= ================= =============
    full load, 4 Gb/s PRBS, all on    17.49 mW          100%          18.94 mW          100%
    idle, clocks running, valid low   1.83 mW           10.4%         2.12 mW           11.2%
-   mask test alone, 2 Gb/s pattern   11.00 mW          62.9%         11.51 mW         60.8%
+   mask test alone, 2 Gb/s pattern   11.00 mW          62.9%         11.51 mW          60.8%
    ================================= ================= ============= ================= =============
 
 Against release 1.5 that is 7.2%, 24% and 9.2% less at 1.0625 GHz and
@@ -625,3 +625,133 @@ The table lists what changes for the chip beside the power.
 
 Pins, outline, budgets, latencies and the register map do not change,
 and neither do the constraints of either grade.
+
+17 Wide-notch derivative
+========================
+
+The derivative is the engine for a second analyzer chip, whose ADC
+capture block takes a notch of 50% of the width and 50% of the height.
+It serves the 1.0625 GHz grade alone. Its function, register map,
+latencies (trigger 10 cycles, loop 11), port budgets, resets, scan ports
+and the edges and order of its pins are release 1.6's, and it is built
+from release 1.6's synthesized netlist. Every cell is placed and routed
+anew in the new outline, so the second chip takes it as a block of its
+own, with its own views. Release 1.7 is release 1.6 and the derivative,
+and the figures of this section come from the derivative's record run
+R043.
+
+17.1 Outline and pins
+---------------------
+
+The outline is an L whose bounding box is 206.928 x 137.970 um (28,550
+um2), with the notch in its upper-right corner from (103.464, 68.850) um
+to the box's corner, 103.464 x 69.120 um. The hand-off LEF carries the L
+as its OVERLAP polygon and leaves the notch free on every layer, as in
+release 1.6. The table gives the pins by edge. Each pin is 0.024 um wide
+and 0.084 um deep, on M5 on the notch and bottom edges and on M4 on the
+left edge.
+
+.. table:: Pins of the derivative
+
+   ==================== =========== ======================================== ============================
+   Pins                 Edge        Place (um)                               Against release 1.6
+   ==================== =========== ======================================== ============================
+   ``clk``              notch lower x 109.452, y 68.65 (pin centre)          14.64 um left, 3.24 um lower
+   ``smp_data[k]``      notch lower x 110.172 + 0.72 k, y 68.65              the same
+   ``smp_valid``        notch lower x 167.772, y 68.65                       the same
+   ``trg_*``            left        y 38.892 to 58.956                       unchanged
+   ``apb_*``, ``rst_n`` bottom      x 6.06 to 62.1                           unchanged
+   ``scan_*``           bottom      x 8.364 to 188.46, ``scan_en`` at 98.412 unchanged
+   ==================== =========== ======================================== ============================
+
+17.2 Power grid
+---------------
+
+The block's supply pins are its M9 straps, 0.80 um wide, which the chip
+joins from above. The table gives the straps of both layers. The M9
+straps over the upper-left arm run the full height of the die, and those
+right of it end at the notch's lower edge.
+
+.. table:: Supply straps of the derivative
+
+   ===== === ================= =========================== =============================
+   Layer Net Width and pitch   Places (um)                 Extent
+   ===== === ================= =========================== =============================
+   M9    VDD 0.80 um, 7.2 um   x = 6.68 + 7.2 k, k 0 to 27 14 full height, 14 to y 68.35
+   M9    VSS 0.80 um, 7.2 um   x = 3.08 + 7.2 k, k 0 to 28 14 full height, 15 to y 68.35
+   M8    VDD 0.064 um, 4.32 um y = 3.343 + 4.32 k          31 straps across the L
+   M8    VSS 0.064 um, 4.32 um y = 1.183 + 4.32 k          32 straps across the L
+   ===== === ================= =========================== =============================
+
+The static drop at full load with the macro powers of the requirements
+is 1.85% on the worst rail, as in release 1.6 at 1.0625 GHz. The drop of
+the chip's own grid comes on top.
+
+17.3 Timing at the boundary
+---------------------------
+
+The derivative's views were written one corner a session from its routed
+layout, with the standard grade's constraints. Its layout was closed at
+941 ps, where release 1.6's was closed at 833 ps, so its paths to and from
+the ports have less repair, which shows most on ``trg_rec_ready`` and
+``trg_rec_data``. The table gives the change of each group's arcs at SS
+against release 1.6's views of the same grade. At FF the changes are
+about half as large. Each port still meets its budget inside the block,
+which the sign-off command checks at both corners.
+
+.. table:: Timing views of the derivative against release 1.6 at SS
+
+   ================= ================= =============== =================================
+   Port              Arc               Change (ps)     Derivative at SS
+   ================= ================= =============== =================================
+   ``trg_out``       clock to output   +5.5 to +6.2    360.1 ps, 83 ps inside the budget
+   ``trg_rec_valid`` clock to output   -6.2 to -0.8
+   ``trg_rec_data``  clock to output   -36.7 to +62.4
+   ``trg_rec_ready`` setup, hold       +83.5 to +84.8, setup 136.1 ps
+                                       -9.2 to +7.9
+   ``trg_sync``      setup, hold       -16.6 to -13.7,
+                                       +10.0 to +11.8
+   ``smp_data``      setup, hold       -22.6 to +31.2,
+                                       -24.4 to +20.3
+   ``smp_valid``     setup, hold       -2.6,
+                                       -18.5 to -14.4
+   APB outputs       clock to output   -9.4 to +9.9
+   ``clk`` tree      insertion, latest -2.3 to -1.5,
+                     and earliest      -4.2 to -3.5
+   ``apb_pclk`` tree insertion         +2.8 to +6.6
+   ================= ================= =============== =================================
+
+A top level that timed against release 1.6's views must time the
+derivative against its own. The trial top with the derivative in place
+of the netlist read the boundary's slacks within 0.2 ps of flat timing,
+and flat timing of every endpoint at the trial top had no negative slack.
+
+17.4 Power
+----------
+
+The power of the three loads at TT from the testbench's own activity is
+given in the table, standard cells only, with release 1.6's loads of the
+1.0625 GHz grade.
+
+.. table:: Power of the derivative at 1.0625 GHz
+
+   ================================= ============ ============ ==================
+   Load                              Derivative   Share        Release 1.6
+   ================================= ============ ============ ==================
+   full load, 4 Gb/s PRBS, all on    17.13 mW     100%         17.49 mW
+   idle, clocks running, valid low   1.61 mW      9.4%         1.83 mW (10.4%)
+   mask test alone, 2 Gb/s pattern   10.75 mW     62.7%        11.00 mW (62.9%)
+   ================================= ============ ============ ==================
+
+The derivative draws less than release 1.6 because its layout closes at
+941 ps and its repair sizes fewer cells up. The macro power is unchanged
+and rests on the typical-only SRAM views as an estimate.
+
+17.5 What does not change
+-------------------------
+
+The function, the register map, the latencies in cycles, the constraints
+of the 1.0625 GHz grade, the port budgets, the resets, the scan ports and
+chains (32 chains of at most 299 flip-flops), the signal layers (M1 to
+M7) and the supply layers (M8 and M9) are those of release 1.6. Software
+and the acquisition controller's pretrigger offset need no change.

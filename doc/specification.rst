@@ -2052,6 +2052,14 @@ upper-left and lower-left corners, lie 172 um from it by Manhattan
 distance, against 190 um in release 1.6, so the insertion delay and the
 skew are expected to be no larger. The skew goal stays 25 ps.
 
+The first routed layout of the derivative missed the skew goal by
+1.0 ps (run R042). The routed stage's clock trim had stopped with the
+earliest registers on a BUFx4f leaf driver behind an ICGx1 gate, both
+the smallest cells of its ladders, and the latest five levels below
+their unit gate, where it looked three levels up. The derivative's trim
+therefore steps down to BUFx3 and looks five levels up. The BUFx3 leaf's
+slew at its registers is 47.9 ps at SS, inside the 60 ps limit.
+
 15.7 Port budgets
 -----------------
 
@@ -2093,10 +2101,11 @@ The table lists every difference and its reason.
    sample and clock pins       from x 124.09 um, y 71.89   from x 109.45 um, y 68.65    notch corner
    layout clock                833 ps                      941 ps                       one grade
    sign-off configurations     1.2 GHz and 1.0625 GHz      1.0625 GHz                   one grade
+   clock trim                  from BUFx4f, three levels   from BUFx3, five levels      skew (section 15.6)
    =========================== =========================== ============================ ==========================
 
-The settings of the derivative hold only its outline and its macro
-arrangement. The floorplan, macro, pin, power grid and clock scripts are
+The settings of the derivative hold its outline, its macro arrangement
+and the steps of its clock trim. The floorplan, macro, pin, power grid and clock scripts are
 release 1.6's, which find the notch, the macros and the pins by query.
 Three of them were generalized for the derivative without changing
 release 1.6's result. The macro script takes the arrangement by group

@@ -6,7 +6,8 @@ The table lists every layout run of the block, newest last. Slack is
 worst setup and hold slack at SS 0.63 V 100 C with 5% derates and 28 ps
 (setup) and 8 ps (hold) of uncertainty; before the clock tree the clocks
 are ideal. From run R031 on, setup slack is that of the 1.2 GHz grade at
-833 ps. Area is standard cells plus macros after synthesis. Commit is
+833 ps. The wide-notch derivative's runs, marked wide, give it at
+941 ps, its own clock. Area is standard cells plus macros after synthesis. Commit is
 the commit of the RTL and constraints; runs R004 to R006 used layout
 scripts that were committed later, in 6ec1a4c, with the changes that
 their records describe. A variant ran on RTL and scripts that were not
@@ -58,6 +59,10 @@ run that decided something has a record beside this table.
    R037  8c48b6b sign-off, grades  +33.9     0        +5.1      0        0      11,191     r037_release_1_5_rebuilt.rst
    R038  15a5a2c sign-off, full    +37.4     0        +8.5      0        0      10,951     r038_release_1_0_rebuilt.rst
    R039  4ff353c sign-off, grades  +27.6     0        +6.6      0        0      10,967     r039_release_1_6.rst
+   R040  4ff353c sign-off, grades  +27.6     0        +6.6      0        0      10,967     r040_release_1_6_rebuilt.rst
+   R041  d3d1683 placed, wide      +64.8     0        -7.4      0        n/a    10,967     r041_wide_notch_trials.rst
+   R042  d3d1683 sign-off, wide    +64.7     0        +6.2      0        0      10,967     r042_wide_notch_first_record.rst
+   R043  f0ef660 sign-off, wide    +64.3     0        +6.2      0        0      10,967     r043_wide_notch_record.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs
@@ -93,4 +98,5 @@ P018 takes the clock tree stage with wires estimated from the placement.
    P018  c74536c clock tree, R032   19.02     13.0%    64.2%        p001_power_loads.rst
    P019  58680e5 routed, R036       17.49     10.4%    62.9%        r036_release_1_6_record.rst
    P020  58680e5 1.2 GHz, R036      18.94     11.2%    60.8%        r036_release_1_6_record.rst
+   P021  f0ef660 wide notch, R043   17.13     9.4%     62.7%        r043_wide_notch_record.rst
    ===== ======= ================== ========= ======== ============ ========================
