@@ -837,12 +837,13 @@ RELEASE_COMMIT_1.3 := bb06a553b83150b14a5c5f79102b9451a4963b71
 RELEASE_COMMIT_1.4 := 32df4a4789aae1ee54ea4934730103e0c285bf51
 RELEASE_COMMIT_1.5 := 8c48b6b0f5c04a28348712914434d7e7f0ab241e
 RELEASE_COMMIT_1.6 := 4ff353cc3b9228485121b94ea24a0f60c63a61e5
+RELEASE_COMMIT_1.7 := 01262538e5a1679c89745ca296f3a28a34392879
 RELEASE            ?=
 RELEASE_GOALS      ?= signoff
 RELEASE_TREE       := $(BUILD)/releases/$(RELEASE)
 
 release:
-	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then echo "name a release: make release RELEASE=1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6"; exit 1; fi
+	@if [ -z "$(RELEASE_COMMIT_$(RELEASE))" ]; then echo "name a release: make release RELEASE=1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 or 1.7"; exit 1; fi
 	rm -rf $(RELEASE_TREE)
 	git worktree prune
 	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE))

@@ -637,8 +637,9 @@ and the edges and order of its pins are release 1.6's, and it is built
 from release 1.6's synthesized netlist. Every cell is placed and routed
 anew in the new outline, so the second chip takes it as a block of its
 own, with its own views. Release 1.7 is release 1.6 and the derivative,
-and the figures of this section come from the derivative's record run
-R043.
+commit ``0126253``, and the figures of this section come from the
+derivative's record run R043, which its release run R044 repeated byte
+for byte.
 
 17.1 Outline and pins
 ---------------------

@@ -73,5 +73,6 @@ by ``make derivative_pictures``.
 
 Not run in R043: ``make signoff`` as one command, which the release run
 repeats from a clean checkout, and the record check, which ``--record``
-replaces. The skew's 0.3 ps of room rests on the trim, and a layout
-that moves the tree can lose it.
+replaces. The DRC deck ran on 59 of the die's 294 windows. The skew's
+0.3 ps of room rests on the trim, and a layout that moves the tree can
+lose it.

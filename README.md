@@ -28,7 +28,7 @@ Eight releases stand, each with its commit and release run:
 | 1.4 | release 1.3 with a trigger interrupt (IRQ_STATUS and IRQ_ENABLE bit 4), made by metal alone on the spare cells of its routed layout | `32df4a4` | R030 |
 | 1.5 | the function of 1.4 from the sources, a new layout for the 1.2 GHz and 1.0625 GHz grades with the pins and outline of 1.4 | `8c48b6b` | R034 |
 | 1.6 | the function and grades of 1.5 in a new layout that draws 7% less power at full load: clock gates shared by enable and a clock tree sized by load, with the pins and outline of 1.5 | `4ff353c` | R039 |
-| 1.7 | release 1.6, and its netlist laid out anew as the wide-notch derivative: a 206.928 x 137.970 um L with a 50% x 50% notch, one Goertzel memory moved to the left edge, the pins on 1.6's edges in 1.6's order, at 1.0625 GHz | layout of `f0ef660`, release commit to follow | R044, to follow |
+| 1.7 | release 1.6, and its netlist laid out anew as the wide-notch derivative: a 206.928 x 137.970 um L with a 50% x 50% notch, one Goertzel memory moved to the left edge, the pins on 1.6's edges in 1.6's order, at 1.0625 GHz | `0126253` | R044 |
 
 ![Routed layout of release 1.6](doc/images/trigger_engine_1_6.png)
 
@@ -48,7 +48,8 @@ R021, R025, R029, R032 and R036 on commits `f0d4336`, `3a964ae`,
 R030, R034 and R039 repeated byte for byte from clean checkouts of
 commits `5a32ef7`, `bb06a55`, `32df4a4`, `8c48b6b` and `4ff353c`. The
 wide-notch derivative's figures come from its record run R043 on commit
-`f0ef660`, at 1.0625 GHz. Where a figure of releases 1.5 and 1.6 depends
+`f0ef660`, which release 1.7's release run R044 repeated byte for byte
+from a clean checkout of commit `0126253`, at 1.0625 GHz. Where a figure of releases 1.5 and 1.6 depends
 on the grade, it is given for 1.2 GHz and then for 1.0625 GHz.
 Power figures are standard cells at TT from the bench's activity on each
 layout.
@@ -134,8 +135,9 @@ SIGNOFF PASS (run R038), and `make release RELEASE=1.6` rebuilt release
 1.6 byte for byte with SIGNOFF PASS at both grades (run R040). Release
 1.7, release 1.6 and the wide-notch derivative: SIGNOFF PASS for the
 derivative in record run R043, with every own check passing but its
-mask-alone power; its release run R044, which builds and signs off all
-three configurations from a clean checkout, is to follow.
+mask-alone power, and again in its release run R044 on commit
+`0126253`, which built release 1.6 and the derivative from a clean
+checkout and gave SIGNOFF PASS for all three configurations.
 
 Open, so no release is **signed off**:
 
@@ -183,7 +185,8 @@ of open items, where they miss a target.
 
 Figures that rest on estimates: SRAM timing and power come from the
 kit's typical-only views, one set of RC rules serves both corners, and
-the DRC deck ran on 56 of the die's 280 windows. The integration notes
+the DRC deck ran on 56 of the die's 280 windows (59 of 294 on the
+derivative). The integration notes
 (`doc/integration.rst`) list them, sections 11 to 16 say what
 releases 1.1 to 1.6 change for the chip, and section 17 gives the
 derivative's outline, pins, straps, boundary timing and power for the
@@ -231,10 +234,12 @@ Earlier releases are rebuilt from their commits:
     make release RELEASE=1.4
     make release RELEASE=1.5
     make release RELEASE=1.6
+    make release RELEASE=1.7
 
 checks out the release commit as a work tree under `build/releases/` and
 runs its own `make signoff` there (1.1's builds both of its releases,
-1.3's releases 1.2 and 1.3, 1.4's releases 1.2, 1.3 and 1.4);
+1.3's releases 1.2 and 1.3, 1.4's releases 1.2, 1.3 and 1.4, 1.7's
+release 1.6 and the derivative);
 `RELEASE_GOALS` names other targets of that commit. This is not run in
 CI. `make release_pins` writes the pin and outline reference of release
 1.5 from such a build, and `make release_pins PINS_RELEASE=1.6` that of
