@@ -54,14 +54,14 @@ regions below ends with ``apb_pslverr``.
 
 .. table:: Regions
 
-   ================= ======== =================================================== ======
-   Region            Base     Content                                             Access
-   ================= ======== =================================================== ======
-   registers         0x0000   section 3                                           R/W
-   vertices          0x0400   64 words, bound b vertex v at 0x0400 + 4 (16 b + v) R/W
-   histograms        0x1000   lane l bin k at 0x1000 + 0x400 l + 8 k              R
-   frame             0x2000   front frame bin b at 0x2000 + 8 b                   R
-   ================= ======== =================================================== ======
+   ================= ================= =================================================== ======
+   Region            Addresses         Content                                             Access
+   ================= ================= =================================================== ======
+   registers         0x0000 to 0x03FF  section 3                                           R/W
+   vertices          0x0400 to 0x04FF  64 words, bound b vertex v at 0x0400 + 4 (16 b + v) R/W
+   histograms        0x1000 to 0x1FFF  lane l bin k at 0x1000 + 0x400 l + 8 k              R
+   frame             0x2000 to 0x21FF  front frame bin b at 0x2000 + 8 b                   R
+   ================= ================= =================================================== ======
 
 A vertex word holds the phase in bits 11:0, the signed amplitude in bits
 23:12 and the flags in bits 27:24 (bit 24: last vertex). Bits 31:28 read
@@ -73,8 +73,11 @@ words: power bits 31:0 and power bits 47:32 in bits 15:0.
 ===========
 
 The registers are in the core domain. Writes to read-only registers and
-to undefined bits are ignored. Counters are 32 bits, wrap, and are
-cleared by the core reset and by CMD.CLEAR.
+to undefined bits are ignored. An offset in the register region without
+a register (0x038, 0x03C, 0x0A8 to 0x0FC and 0x0100 to 0x03FC) reads 0
+and ignores writes, without an error. Counters are 32 bits and wrap. The
+core reset and CMD.CLEAR clear every register from 0x040 to 0x068,
+TIE_SUM included.
 
 .. table:: Registers
 
@@ -108,7 +111,7 @@ cleared by the core reset and by CMD.CLEAR.
    0x060  TIE_SUM          R      0             sum of TIE in the current or last record
    0x064  TIE_COUNT        R      0             crossings in the current or last record
    0x068  WINDOWS          R      0             windows ended in the current or last record
-   0x06C  NCO_PHASE        R      0             23:0 phi0 of the word at the oscillator when the read executes
+   0x06C  NCO_PHASE        R      0             23:0 phi0 of the word captured 4 edges before the read executes
    0x070  NCO_FREQ_NOW     R      0x003C3C3C    23:0 f of that word
    0x074  FLOOR_LO         R      0             floor bits 31:0
    0x078  FLOOR_HI         R      0             floor bits 47:32
@@ -125,6 +128,26 @@ cleared by the core reset and by CMD.CLEAR.
    0x0A4  HITS_LOWER       R      0             tested points below the lower band at the last POINTS_TESTED read
    ====== ================ ====== ============= ================================================================
 
+The table gives, for each counter, the edge of a word from which a read
+includes the word's count. A read that executes at that edge or later
+includes it, and a read that executes earlier does not.
+
+.. table:: Counter edges
+
+   ========================================== =================================================
+   Counter                                    First read that includes a word
+   ========================================== =================================================
+   POINTS_TESTED, HIT_WORDS, hit counters     edge 11 of the tested word
+   TRIGGERS                                   edge 11 of the hit word that fires
+   CROSSINGS, CROSS_DROPPED                   edge 11 of the word that holds the crossings
+   REC_WRITTEN, REC_DROPPED                   edge 12 of the hit word
+   TIE_SUM, TIE_COUNT                         edge 14 of the record word
+   WINDOWS                                    edge 15 of the window's last word
+   BIN_UPDATES                                two updates an edge, the window's 64 from edge 38
+                                              to edge 69 of its last word, later where its pass
+                                              waits (specification section 4.8)
+   ========================================== =================================================
+
 The hit counters exist from release 1.1 of the block, which sets STATUS
 bit 8 (HIT_COUNTERS). Release 1.0 reads 0 at their addresses and in
 that bit, without an error. Each counter adds, for every tested word,
@@ -132,10 +155,8 @@ the number of the word's tested points at which its condition holds
 with its MASK_CTRL bit set (specification section 4.5). A point at which
 two conditions hold is counted by both. The counters follow the rules of
 POINTS_TESTED exactly: they wrap, they are cleared by the core reset and
-by CMD.CLEAR and not by START, and a tested word is counted by
-POINTS_TESTED, HIT_WORDS and the hit counters in a read that executes
-at its edge 11 or later, and in none that executes at edge 10 or
-earlier.
+by CMD.CLEAR and not by START, and they include a tested word from the
+same edge.
 
 A read of POINTS_TESTED copies the three hit counters, at the edge at
 which it executes, into the registers that HITS_EYE, HITS_UPPER and
@@ -146,6 +167,10 @@ condition's hit ratio over an interval is the difference of its counter
 between two such bursts over the difference of POINTS_TESTED, both
 modulo 2^32, for bursts fewer than 2^28 tested words apart
 (about 250 ms at 1.0625 GHz and 224 ms at 1.2 GHz).
+
+IRQ_STATUS bits 0 to 2 are set at the edge after the record enters
+DONE, after the frame swap and after ARMED is set. REC_DROP is set at
+the edge at which REC_DROPPED counts the dropped record.
 
 IRQ_STATUS bit 4 (TRIGGER) exists from release 1.4, and so does bit 4 of
 IRQ_ENABLE. TRIGGER is set at the edge after every edge at which
@@ -176,10 +201,13 @@ bit rates of the testbench's loads.
    ========= =============== ==============
 
 The record states in STATUS bits 2:0 are 0 IDLE, 1 CLEAR, 2 WAIT, 3 RUN
-and 4 DONE. A CTRL or configuration change takes effect within 16 cycles
-of its execution, and words captured in that time may be handled under
-either setting. A configuration change during a record leaves that
-record's results unspecified.
+and 4 DONE. A write of CTRL or of a configuration register applies to
+every word captured at or after the edge that executes it, and words
+captured up to 11 edges before that edge may be handled under either
+setting. A change of CTRL, SPEC_EN for example, or of a configuration
+register during a record leaves that record's results unspecified, and
+the record still ends. Specification section 4.8 gives when the finish
+takes SPEC_EN and RATIO.
 
 4 Transfers
 ===========
@@ -187,13 +215,22 @@ record's results unspecified.
 Every APB transfer reaches the core domain through one four-phase
 request and acknowledge handshake of levels. The APB side registers the
 address, direction and write data at the setup phase and raises the
-request. The core executes the request within 5 ``clk`` cycles of the
-setup phase's ``apb_pclk`` edge, or later where the transfer waits for a
-memory (section 5), and raises the acknowledge with the read data and
-the error flag. ``apb_pready`` stays low until the acknowledge has been
-synchronized, so a transfer takes at least 3 wait states. The request
-falls when the transfer completes, and the next request is raised only
-after the acknowledge has fallen.
+request. The request falls when the transfer completes, and the next
+request is raised only after the acknowledge has fallen. The request is
+therefore raised at the setup phase's ``apb_pclk`` edge, or at the next
+edge for a transfer whose setup phase follows the previous completion
+directly.
+
+The core executes the request within 5 ``clk`` cycles of the
+``apb_pclk`` edge that raises it, or later where the transfer waits for
+a memory (section 5), and raises the acknowledge with the read data and
+the error flag. A write takes effect at the ``clk`` edge that executes
+it, and a read returns the values held before that edge.
+``apb_pready`` stays low until the acknowledge has been synchronized. A
+transfer therefore takes 5 or 6 ``apb_pclk`` cycles (3 or 4 wait
+states), up to 9 in the first transfer after a reset, and longer where
+it waits for a memory. A transfer refused because the core reset is
+active ends without wait states.
 
 A transfer ends with ``apb_pslverr`` at 1, and without effect, when:
 
@@ -225,8 +262,9 @@ address or resource.
                                             and one record's results
    histogram read against a record          refused with an error outside DONE; in DONE the bins are final
    vertex access against arming             the access waits until arming ends
-   ARM while the mask is testing            testing stops at the edge that executes ARM and resumes when
-                                            ARMED is set
+   ARM while the mask is testing            the last word tested is the one captured 4 edges before the edge
+                                            that executes ARM, and testing resumes with the word captured 3
+                                            edges before the edge that sets ARMED
    START while the finish unit runs         accepted; the finish ends before the new record does
    record FIFO full                         the newest record is dropped and counted; order is kept
    IRQ_STATUS clear against a new event     the event wins and its bit stays set. For TRIGGER the event is the
@@ -238,7 +276,10 @@ address or resource.
    CMD.CLEAR against a counter increment    the counter reads 0 after the edge that executes CLEAR
    POINTS_TESTED read against a hit word    the hit counters' copies take the counters at the edge of the
                                             read, like POINTS_TESTED, so both include the word or neither
-   ``trg_sync`` during a record             the current window ends early and a new window begins
+   ``trg_sync`` during a record             the current window ends early and a new window begins. A window
+                                            that ends while four ended windows wait for their passes gets no
+                                            pass, and BIN_UPDATES stays below 64 times WINDOWS (specification
+                                            section 4.8)
    ======================================== ==================================================================
 
 6 Resets
@@ -246,23 +287,32 @@ address or resource.
 
 A reset clears only its own domain's registers.
 
-**Core reset alone** (``rst_n`` low). From the edge at which it acts, the
-core forces ``trg_out`` and ``trg_rec_valid`` low, ignores ``smp_valid``
-and ``trg_sync``, and returns every register, counter, state and the
-oscillator to its reset value. A trigger already in flight may still
-pulse before the reset acts, and may set TRIGGER, which the reset then
-clears at its first edge. Records in the FIFO are lost. The APB side
-ends every transfer with ``apb_pslverr`` while the synchronized core
-reset level is high. The core executes a request only after it has seen
-the request low since its reset ended, and answers any other with an
-error, so a reset too short for the APB side to see cannot repeat a
-write. The request synchronizer is cleared by the reset, so its output
-counts as a sample of the request only from the second ``clk`` edge
-after the reset ends, once both stages have refilled. A transfer that
-overlaps a core reset ends with OKAY or
-``apb_pslverr``. Registers that it wrote are cleared by the reset, and a
-memory write may or may not have taken place. The first word captured
-after the reset ends is processed normally.
+**Power-on.** At power-on, with both clocks running, ``rst_n`` must be
+low from the start, and ``apb_presetn`` must be low for at least three
+``apb_pclk`` cycles before ``rst_n`` rises. The APB side's reset acts
+from the third ``apb_pclk`` edge after ``apb_presetn`` falls (the fourth
+at worst). Until then the APB side can raise a request from its power-up
+state with whatever the idle bus holds, which a core already out of
+reset would execute.
+
+**Core reset alone** (``rst_n`` low). From the edge at which it acts,
+the core forces ``trg_out`` and ``trg_rec_valid`` low, ignores
+``smp_valid`` and ``trg_sync``, and returns every register, counter,
+state and the oscillator to its reset value. The vertex memory keeps its
+content, and ARMED is cleared, so no word is tested until the mask is
+armed again. A trigger already in flight may still pulse before the
+reset acts, and may set TRIGGER, which the reset then clears at its
+first edge. Records in the FIFO are lost. The APB side ends every
+transfer with ``apb_pslverr`` while the synchronized core reset level is
+high. The core executes a request only after it has seen the request low
+since its reset ended, and answers any other with an error, so a reset
+too short for the APB side to see cannot repeat a write. The request
+synchronizer is cleared by the reset, so its output counts as a sample
+of the request only from the second ``clk`` edge after the reset ends,
+once both stages have refilled. A transfer that overlaps a core reset
+ends with OKAY or ``apb_pslverr``. Registers that it wrote are cleared
+by the reset, and a memory write may or may not have taken place. The
+first word captured after the reset ends is processed normally.
 
 **APB reset alone** (``apb_presetn`` low). The APB side returns to idle
 with ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` low, and the core keeps
@@ -277,7 +327,11 @@ or may not take place. After the reset the APB side holds ``apb_pready``
 low until its acknowledge synchronizer has refilled and shows the
 acknowledge low, then serves the next transfer normally. A transfer in
 the first cycles after the reset therefore completes only on its own
-acknowledge.
+acknowledge. A transfer set up after ``apb_presetn`` rises and before
+the fifth ``apb_pclk`` edge after it (the sixth at worst) has its
+request raised at that edge, and the core executes it within 5 ``clk``
+cycles of it. A read of POINTS_TESTED that the reset abandons may
+or may not take the hit counters' copies.
 
 7 Interrupt
 ===========

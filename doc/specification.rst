@@ -94,8 +94,11 @@ result for that word is in a register.
    Spectrum              two multiply-add units, 32 bins each                       5        not bound
    Spectrum finish       copy, power, floor, periodic and random jitter             serial   within 600 cycles
    Mask arming           expansion of the vertex lists into segment tables          serial   before use
-   APB slave             APB3 with wait states and a four-phase handshake           2 to 8   APB cycles
+   APB slave             APB3 with wait states and a four-phase handshake           5 to 9   APB cycles
    ===================== ========================================================== ======== ==============
+
+An APB transfer refused during a core reset takes 2 cycles, and one
+that waits for a memory can take longer than 9 (interface section 4).
 
 The trigger latency is exactly 10 edges for every hit word, because the
 acquisition controller's pretrigger offset is a fixed count (limit: 12).
@@ -168,6 +171,9 @@ integers.
   level. Both arms are cleared at the first valid word after an invalid
   one, before its interval 0, and while the crossing unit is disabled.
 
+The crossing unit is disabled while CDR_EN is 0. It then examines no
+interval, so CROSSINGS and CROSS_DROPPED do not count.
+
 The crossings of a word are numbered in interval order. The first four
 go to lanes 0 to 3 in that order. Further crossings in the word are not
 timed and add to the CROSS_DROPPED counter.
@@ -225,15 +231,15 @@ reset the oscillator starts with phi0 = 0 and f = NCO_FREQ.
 2 the upper band and 3 the lower band. Each bound is a piecewise-linear
 amplitude over phase, given by up to 16 vertices in the vertex memory
 (phase 12 bits unsigned, amplitude 12 bits signed, flags 4 bits). Vertex
-L is the first whose flag bit 0 (last) is set, or vertex 15. Vertex
-phases of a bound must not decrease; otherwise that bound's values are
-not specified.
+L is the first whose flag bit 0 (last) is set, or vertex 15. Vertices
+after L are ignored. The phases of vertices 0 to L must not decrease;
+otherwise that bound's values are not specified.
 
 **Segments.** Arming expands each bound into S + 1 breakpoints at the
 phases P[j] = j 4096 / S, j = 0 to S. The segment count S is a design
 constant, 4 in this implementation. The breakpoint value is
 
-* a[0] when P[j] <= p[0], and a[L] when P[j] >= p[L];
+* a[0] when P[j] <= p[0], otherwise a[L] when P[j] >= p[L];
 * otherwise, with i the largest index below L with p[i] <= P[j]:
   ``bp[j] = a[i] + trunc((a[i+1] - a[i]) (P[j] - p[i]) / (p[i+1] - p[i]))``.
 
@@ -293,9 +299,9 @@ hit point* is the hit point of lowest index.
    ======= ============================================================
    31:0    timestamp of the hit word
    35:32   index of the first hit point
-   36      eye condition at the first hit point
-   37      upper condition at the first hit point
-   38      lower condition at the first hit point
+   36      eye condition at the first hit point, 0 while EYE is 0
+   37      upper condition at the first hit point, 0 while UPPER is 0
+   38      lower condition at the first hit point, 0 while LOWER is 0
    39      loss: records were dropped since the previous written record
    44:40   number of hit points in the word (1 to 16)
    47:45   zero
@@ -337,14 +343,23 @@ one record a cycle then keeps one record in two.
 
 A *record* is a measurement over a number of whole windows. The command
 START (CMD register) is accepted in the IDLE and DONE states. It clears
-BIN_UPDATES, TIE_SUM, TIE_COUNT and WINDOWS, and the block then clears
-all 512 histogram bins in a sweep of 128 cycles (state CLEAR) and waits
-(state WAIT) for the first window that begins with a word captured at
-least 160 cycles after the command took effect. The record (state RUN)
-covers that window and the following windows, RECORD_LEN windows in all
-(values below 16 act as 16). The record ends (state DONE) once the
-histogram updates and the spectrum pass of its last window are written.
-The state then stays DONE until the next START.
+BIN_UPDATES, TIE_SUM, TIE_COUNT and WINDOWS at the edge that executes it
+(edge E below), and the block then clears all 512 histogram bins in a
+sweep of 128 cycles. The state is CLEAR from edge E+1 and WAIT from edge
+E+127. The record covers the first window that begins with a word whose
+edge 0 is at E+160 or later and the following windows, RECORD_LEN
+windows in all (values below 16 act as 16). The state is RUN from edge
+12 of the record's first word.
+
+The record ends (state DONE) once the histogram updates and the spectrum
+pass of its last window are written. DONE is entered at edge 71 of the
+record's last word at the earliest and at its edge 211 at the latest,
+unless the record starts while the previous record's finish runs. Such a
+record also waits for the edge after that finish ends, and enters DONE
+by edge 211 of its last word or by edge E+400, whichever is later.
+With SPEC_EN at 1, FINISH_BUSY rises at the edge at which the record
+enters DONE and falls at the frame swap, 400 edges later. The state then
+stays DONE until the next START.
 
 Every crossing timed in a word of the record adds its TIE to TIE_SUM
 (32 bits, wrapping) and 1 to TIE_COUNT. While HIST_EN is 1 it also adds 1
@@ -378,10 +393,17 @@ computes ::
     r  = sign(p) floor((|p| + 2^15) / 2^16)
     s0 = clamp(x[w] + r - s2, -2^31, 2^31 - 1)
 
-and then s2 = s1, s1 = s0. Each update adds 1 to BIN_UPDATES, so a record
-of W windows ends with 64 W. Unit 0 holds bins 0 to 31 and unit 1 bins 32
-to 63. Each unit updates one bin a cycle, in bin order, so every bin is
-updated exactly once a window.
+and then s2 = s1, s1 = s0. Each update adds 1 to BIN_UPDATES. Unit 0
+holds bins 0 to 31 and unit 1 bins 32 to 63. Each unit updates one bin a
+cycle, in bin order, so a pass over the bins takes 32 cycles, the length
+of a window. A record of W windows in which every window gets its pass
+ends with 64 W.
+
+Windows that ``trg_sync`` cuts short end faster than the passes run, so
+their passes wait. Four ended windows can wait behind the one whose mean
+is being formed and the one in its pass. A window that ends while four
+wait gets no pass and is left out of the spectrum, and BIN_UPDATES then
+stays below 64 W. WINDOWS still counts it.
 
 **Finish.** After the last pass of a record with SPEC_EN at 1, the final
 states are copied into the back frame of the frame memory, and each is
@@ -398,14 +420,21 @@ PJ, RJ, PJ_BINS and PJ_COUNT take the new values. All of this ends
 within 600 cycles of the record's end. The next record may start while
 the finish runs.
 
+SPEC_EN decides at the edge at which the record enters DONE whether a
+finish and a frame swap follow, and a CTRL write that executes at that
+edge or later does not change it. A RATIO write that executes while
+FINISH_BUSY is 1 leaves that finish's PJ_BINS, PJ_COUNT, PJ and RJ
+unspecified.
+
 4.9 Mask arming
 ---------------
 
 The command ARM clears ARMED, expands the four bounds from the vertex
 memory as in section 4.5, writes the segment tables and the minimum and
-maximum of each bound, and sets ARMED. No word is tested from the edge
-that executes ARM until ARMED is set again. Arming takes fewer than 2,000
-cycles.
+maximum of each bound, and sets ARMED. The last word tested is the one
+captured 4 edges before the edge that executes ARM, and testing resumes
+with the word captured 3 edges before the edge that sets ARMED. Arming
+takes fewer than 2,000 cycles.
 
 5 Memories
 ==========
