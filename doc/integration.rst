@@ -78,11 +78,13 @@ Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 pass through synchronizers of three and two stages, so the core reset
 acts from the fourth ``clk`` edge after ``rst_n`` falls (the fifth at
 worst). A reset clears only its own domain's registers, and either can
-be applied alone. At power-on, with both clocks running, ``rst_n`` must
-be low from the start, and ``apb_presetn`` must be low for at least
-three ``apb_pclk`` cycles before ``rst_n`` rises (interface section 6).
-The table gives what the ports do while one domain is
-in reset; the interface document, section 6, gives the full rules.
+be applied alone. An APB reset must hold ``apb_presetn`` low for at
+least three ``apb_pclk`` cycles. At power-on, with both clocks running,
+``rst_n`` must be low from the start, and ``apb_presetn`` must be low
+for at least three ``apb_pclk`` cycles before ``rst_n`` rises
+(interface section 6). The table gives what the ports do while one
+domain is in reset; the interface document, section 6, gives the full
+rules.
 
 .. table:: Ports while one domain is in reset
 

@@ -222,15 +222,16 @@ edge for a transfer whose setup phase follows the previous completion
 directly.
 
 The core executes the request within 5 ``clk`` cycles of the
-``apb_pclk`` edge that raises it, or later where the transfer waits for
-a memory (section 5), and raises the acknowledge with the read data and
-the error flag. A write takes effect at the ``clk`` edge that executes
-it, and a read returns the values held before that edge.
-``apb_pready`` stays low until the acknowledge has been synchronized. A
-transfer therefore takes 5 or 6 ``apb_pclk`` cycles (3 or 4 wait
-states), up to 9 in the first transfer after a reset, and longer where
-it waits for a memory. A transfer refused because the core reset is
-active ends without wait states.
+``apb_pclk`` edge that raises it, or later where the transfer, or one
+that an APB reset abandoned, waits for a memory (sections 5 and 6), and
+raises the acknowledge with the read data and the error flag. A write
+takes effect at the ``clk`` edge that executes it, and a read returns
+the values held before that edge. ``apb_pready`` stays low until the
+acknowledge has been synchronized. A transfer therefore takes 5 or 6
+``apb_pclk`` cycles (3 or 4 wait states), up to 9 in the first transfer
+after a reset, and longer where it, or a transfer that an APB reset
+abandoned, waits for a memory. A transfer refused because the core
+reset is active ends without wait states.
 
 A transfer ends with ``apb_pslverr`` at 1, and without effect, when:
 
@@ -314,7 +315,12 @@ ends with OKAY or ``apb_pslverr``. Registers that it wrote are cleared
 by the reset, and a memory write may or may not have taken place. The
 first word captured after the reset ends is processed normally.
 
-**APB reset alone** (``apb_presetn`` low). The APB side returns to idle
+**APB reset alone** (``apb_presetn`` low). ``apb_presetn`` must be low
+for at least three ``apb_pclk`` cycles, as at power-on. A shorter pulse
+can be sampled low at a single edge. It then acts only after a transfer
+set up in the next cycle has entered its access phase, and that
+transfer can end with OKAY and the read data of the transfer that the
+pulse abandoned. The APB side returns to idle
 with ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` low, and the core keeps
 running, so a trigger during the reset sets TRIGGER as usual, and
 ``apb_irq`` rises after the reset once the level has passed the
@@ -329,9 +335,14 @@ acknowledge low, then serves the next transfer normally. A transfer in
 the first cycles after the reset therefore completes only on its own
 acknowledge. A transfer set up after ``apb_presetn`` rises and before
 the fifth ``apb_pclk`` edge after it (the sixth at worst) has its
-request raised at that edge, and the core executes it within 5 ``clk``
-cycles of it. A read of POINTS_TESTED that the reset abandons may
-or may not take the hit counters' copies.
+request raised at that edge. The core executes it within 5 ``clk``
+cycles of that edge or, where the reset abandoned a transfer that waits
+for a memory (section 5), at the fourth ``clk`` edge after that wait
+ends if that is later. The wait of a vertex access ends at the edge
+that sets ARMED. The wait of a frame read ends at the edge at which the
+read takes the frame memory, the first that the copy and the finish
+unit leave free, and lasts at most 64 cycles. A read of POINTS_TESTED
+that the reset abandons may or may not take the hit counters' copies.
 
 7 Interrupt
 ===========

@@ -97,8 +97,10 @@ result for that word is in a register.
    APB slave             APB3 with wait states and a four-phase handshake           5 to 9   APB cycles
    ===================== ========================================================== ======== ==============
 
-An APB transfer refused during a core reset takes 2 cycles, and one
-that waits for a memory can take longer than 9 (interface section 4).
+An APB transfer refused during a core reset takes 2 cycles. One that
+waits for a memory, or that follows an APB reset which abandoned a
+transfer waiting for a memory, can take longer than 9 (interface
+sections 4 and 6).
 
 The trigger latency is exactly 10 edges for every hit word, because the
 acquisition controller's pretrigger offset is a fixed count (limit: 12).

@@ -172,6 +172,13 @@ Open, so no release is **signed off**:
   have no cases at the 1.2 GHz grade's rate, and each configuration's
   netlist runs use only its own grade's cases (verification document,
   section 9).
+- an APB reset shorter than three `apb_pclk` cycles can be sampled low
+  at a single edge. It then acts only after a transfer set up in the
+  next cycle has entered its access phase, and that transfer can end
+  with OKAY and the read data of the transfer that the reset abandoned.
+  The interface description (section 6) requires three cycles, and the
+  RTL is unchanged. The bench's first transfer after an APB reset has
+  its setup phase two `apb_pclk` edges later, so no bench case meets it.
 
 Facts of release 1.4 that release 1.5 removes: release 1.4's two
 flip-flops of the trigger bit are in no scan chain (review row R42), and
