@@ -29,14 +29,22 @@ FAST_TESTS     := cdr_lock spectrum mask_bounds
 BENCH_RUNS     := $(foreach test,$(BENCH_TESTS),$(test):$(BENCH_PERIOD)) \
                   $(foreach test,$(FAST_TESTS),fast/$(test):$(FAST_PERIOD))
 
+# Handshake bench, at the clock of each grade
+HANDSHAKE_TOP   := handshake_tb
+HANDSHAKE_FILES := tests/handshake/handshake_tb.sv
+HANDSHAKE_TESTS := transfer_timing apb_reset_timing core_reset_abandon
+HANDSHAKE_RUNS  := $(foreach period,$(BENCH_PERIOD) $(FAST_PERIOD), \
+                     $(foreach test,$(HANDSHAKE_TESTS),$(test):$(period)))
+
 # ----------------------------------------------------------------------------
 # Verilator
 # ----------------------------------------------------------------------------
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-                   --timescale 1ns/1ps -O2 --top-module $(BENCH_TOP)
+                   --timescale 1ns/1ps -O2
 
-BENCH_BINARY := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
+BENCH_BINARY     := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
+HANDSHAKE_BINARY := $(BENCH_BUILD)/handshake/V$(HANDSHAKE_TOP)
 
 # The kit models only the RVT clock gate; the LVT one has the same function
 $(BENCH_BUILD)/icg_lvt.v: $(KIT_CELLS)
@@ -44,25 +52,30 @@ $(BENCH_BUILD)/icg_lvt.v: $(KIT_CELLS)
 	sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' $< | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' > $@
 
 $(BENCH_BINARY): $(RTL_SOURCES) $(MACRO_MODELS) $(BENCH_SOURCES) $(CELL_MODELS)
-	verilator $(VERILATOR_FLAGS) -Mdir $(BENCH_BUILD)/verilator \
+	verilator $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator \
 	  $(RTL_SOURCES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || (tail -20 $(BENCH_BUILD)/verilator.log; exit 1)
 
+$(HANDSHAKE_BINARY): $(RTL_SOURCES) $(MACRO_MODELS) $(HANDSHAKE_FILES) $(CELL_MODELS)
+	verilator $(VERILATOR_FLAGS) --top-module $(HANDSHAKE_TOP) -Mdir $(BENCH_BUILD)/handshake \
+	  $(RTL_SOURCES) $(MACRO_MODELS) $(CELL_MODELS) $(HANDSHAKE_FILES) > $(BENCH_BUILD)/handshake.log 2>&1 \
+	  || (tail -20 $(BENCH_BUILD)/handshake.log; exit 1)
+
 .PHONY: bench bench-build bench-cases bench-poppy
 
-bench-build: $(BENCH_BINARY)
+bench-build: $(BENCH_BINARY) $(HANDSHAKE_BINARY)
 
 # One log per run; the verdict is the run's last BENCH line
-bench: $(BENCH_BINARY) $(BENCH_CASES)
+bench: $(BENCH_BINARY) $(HANDSHAKE_BINARY) $(BENCH_CASES)
 	@mkdir -p $(BENCH_BUILD)
 	@failed=0; start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
-	  test=$${run%:*}; period=$${run#*:}; \
-	  log=$(BENCH_BUILD)/run.$$(echo $$test | tr / .).log; \
+	for run in $(addprefix $(BENCH_BINARY):,$(BENCH_RUNS)) $(addprefix $(HANDSHAKE_BINARY):,$(HANDSHAKE_RUNS)); do \
+	  binary=$${run%%:*}; test=$${run#*:}; test=$${test%:*}; period=$${run##*:}; \
+	  log=$(BENCH_BUILD)/run.$$(basename $$binary).$$(echo $$test | tr / .).$$period.log; \
 	  begin=$$(date +%s.%N); \
-	  $(BENCH_BINARY) +test=$$test +period_ns=$$period > $$log 2>&1; \
+	  $$binary +test=$$test +period_ns=$$period > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf '%-18s %6.2f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$begin" | bc) "$${verdict:-no verdict}"; \
+	  printf '%-18s %-6s %6.2f s  %s\n' $$test $$period $$(echo "$$(date +%s.%N) - $$begin" | bc) "$${verdict:-no verdict}"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; \
 	printf '%-18s %6.2f s\n' total $$(echo "$$(date +%s.%N) - $$start" | bc); \
