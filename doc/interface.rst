@@ -218,8 +218,8 @@ address, direction and write data at the setup phase and raises the
 request. The request falls when the transfer completes, and the next
 request is raised only after the acknowledge has fallen. The request is
 therefore raised at the setup phase's ``apb_pclk`` edge, or at the next
-edge for a transfer whose setup phase follows the previous completion
-directly.
+edge for a transfer whose setup phase directly follows the completion of
+a transfer that the core acknowledged.
 
 The core executes the request within 5 ``clk`` cycles of the
 ``apb_pclk`` edge that raises it, or later where the transfer, or one

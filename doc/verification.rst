@@ -16,7 +16,9 @@ The generator runs each scenario three times with every APB transfer
 executing early, in the middle and late in the window that the
 handshake allows, and keeps only expected values that all three agree
 on. The model's own self-test (``python3 -m model.selftest``) checks it
-against the design review's cases.
+against the design review's cases. A second bench at the ports, the
+handshake bench (``tests/handshake``), counts the wait states of APB
+transfers around each reset (section 12).
 
 2 Bench runs
 ============
@@ -49,9 +51,10 @@ about 1 s in the simulator, the longest (``spectrum``) about 0.2 s.
    ``reset_trigger`` ``rst_n`` 1 to 6 cycles before a trigger; reset in the mask-alone load  R6, R13
                      and then full load
    ``mask_bounds``   steep bounds with vertices on and off the breakpoints, every MASK_CTRL  R14, R16
-                     value, hold-off values; point 15 before a lost word; flat bounds with
-                     an eye, upper and lower hit at each point index alone, each decided by
-                     the range pre-test
+                     value, hold-off values; bounds of 16 vertices and a six-vertex eye
+                     armed over them (section 12); point 15 before a lost word; flat
+                     bounds with an eye, upper and lower hit at each point index alone,
+                     each decided by the range pre-test
    ``record_burst``  300 hit words with ready high (all delivered) and low (257 kept, 43     R9, R15
                      dropped and counted); bursts that meet a held record path
    ``registers``     reset values, every error case, interrupts, a short record, crossings
@@ -719,7 +722,7 @@ counts in its mutant and coverage checks but not in its bench and netlist
 checks. In the simulator the twelve standard runs take 2.14 s and the
 three added fast runs 0.60 s, so all fifteen take 2.82 s, far below the
 40 s that the design description allows for its runs. ``make bench`` runs
-all fifteen.
+all fifteen, and the handshake bench at both clocks (section 12).
 
 The model's self-test adds a lock test at the fast grade: a 4 Gb/s PRBS
 at 9.6 GS/s settles with 0x355555 (mean TIE 0.11, histogram peak in bin
@@ -808,3 +811,104 @@ Not run for the derivative: a bench or netlist run of its own beyond
 those of the sign-off command and the own checks, since the function is
 release 1.6's, and the fast grade's timing, which the derivative does
 not serve.
+
+
+12 Handshake bench and bounds of 16 vertices
+============================================
+
+The handshake bench drives the APB port and the resets of the block
+alone and counts the wait states of every transfer, which the main bench
+does not. It was written from the interface description (sections 4 and
+6). Each sign-off configuration runs its three runs at its own grade's
+clock as a further bench, which the command counts in its mutant and
+coverage checks, and ``make bench`` runs them at both clocks. The table
+gives each run with what it checks.
+
+.. table:: Handshake bench runs
+
+   ====================== ======================================================================== ===========
+   Run                    What it checks                                                           Transfers
+   ====================== ======================================================================== ===========
+   ``transfer_timing``    register reads and writes with idle cycles between them (3 or 4 wait     162
+                          states) and with each setup phase in the cycle after the previous
+                          completion (4 or 5), the setup edges in every eighth of the ``clk``
+                          period
+   ``apb_reset_timing``   APB resets of 3, 4 and 6 cycles on an idle bus and after 0 to 4 access   231
+                          edges of a LOOP_GAIN read, then an ID read set up at the 1st to 7th
+                          edge after the rise. Its request rises at the 5th edge, or at its
+                          setup edge if that is later, and it completes 4 or 5 edges after the
+                          request. ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` stay low
+                          while the reset acts.
+   ``core_reset_abandon`` a THRESHOLD write with ``rst_n`` low around its setup phase, which       263
+                          ends with ``apb_pslverr``, then ID reads back to back and set up at
+                          each edge from 0 to 8 after ``rst_n`` rises, with the rise at 8 phases
+                          of an ``apb_pclk`` cycle. Each read is refused without wait states or
+                          returns the ID with OKAY after 3 to 7 wait states. THRESHOLD keeps
+                          its reset value, and a last write takes effect.
+   ====================== ======================================================================== ===========
+
+At 0.941 ns every spaced transfer has 3 wait states (66) and every
+back-to-back one 4 (96). No fourth wait state occurs, since the core
+answers within 5 ``clk`` cycles, well inside one ``apb_pclk`` cycle,
+and the bench has no metastability. The ID reads after an APB reset
+that are set up at edges 1 to 5 after the rise complete at edge 9, and
+those at edges 6 and 7 at edges 10 and 11. Under the core reset, 48
+writes end with ``apb_pslverr`` after wait states and 32 are refused,
+45 ID reads are refused and 53 return OKAY. The figures at 0.833 ns are
+the same, except 44 refused and 54 OKAY reads. The three runs take about
+0.6 s at each clock in Verilator, and give the same figures in the
+four-state simulator.
+
+The bench's inputs reach the design 100 ps after it drives them. In
+Verilator a clocked process can take a nonblocking assignment that the
+bench makes at the same edge, so without the delay a setup phase driven
+after an edge is sampled at that edge, one edge earlier than the bench
+counts. The main bench, which is locked, drives its APB inputs in that
+way, so in Verilator its transfers are sampled one ``apb_pclk`` edge
+earlier than its comments give. Its twelve runs on the standard cases
+also pass in the four-state simulator, which takes the assignments at
+the next edge.
+
+``mask_bounds`` has a phase with two bounds of 16 vertices, the most
+that a bound holds. The eye top has the shape of the eye mask's top,
+drawn with 16 vertices and no last flag, so vertex 15 ends it, and the
+eye bottom is its mirror with vertex 15 flagged. A line from vertex 0
+to vertex 15 of either bound closes the eye (-100 at the top and +100 at
+the bottom), so every eye hit rests on the vertices between. 160 words
+of 4 Gb/s traffic with an eye glitch in every fifth word give 10 hit
+words with 14 eye hits at 1.0625 GHz (9 and 9 at 1.2 GHz). The
+six-vertex eye is then armed over the same memory, where vertices 6 to
+15 of the long bounds stay and must be ignored, and the same traffic
+gives 10 hit words with 13 eye hits (9 and 9). Triggers, records and
+counters are compared with the model.
+
+On the RTL the bench, mutant and coverage step of CI (``signoff run
+signoff/trigger_engine_1200.toml --only
+lock,design,bench,mutants,coverage``) passes with the new runs. The
+benches catch 28 of 30 mutants and 19 of 20 in the control logic, and
+the three survivors are those of section 4. Both new checks were run on
+copies of the RTL with one line changed, and fail there. With either
+change the same CI step fails. The table lists the results.
+
+.. table:: Faults that the new runs fail on
+
+   ========================================== ========================== =====================================================
+   Change in the copy                         Run                        Result
+   ========================================== ========================== =====================================================
+   arming reads vertex ``low_index - 1`` in   ``mask_bounds``, both      fails: HIT_WORDS, TRIGGERS and REC_WRITTEN read 0
+   place of ``low_index + 1``                 grades                     where 10 are expected and HITS_EYE 0 where 14 and 13
+   (``mask_arming.sv``)                                                  are, ``trg_out`` stays low at each expected trigger,
+                                                                         and the point 15 phase that follows fails as well
+                                                                         (56 and 54 errors)
+   the APB side takes the handshake as idle   ``transfer_timing``        fails: every back-to-back transfer has 3 wait states
+   whenever the acknowledge synchronizer                                 (96 errors)
+   reads 0, whatever the request and the
+   refill (``apb_slave.sv``,
+   ``handshake_idle``)
+   (the same)                                 ``apb_reset_timing``       fails: ID reads set up at edges 1 to 4 after the rise
+                                                                         complete at edges 7 and 8 (72 errors)
+   (the same)                                 ``core_reset_abandon``     fails: ID reads end with OKAY after 1 or 2 wait
+                                                                         states or with ``apb_pslverr`` after 1, and THRESHOLD
+                                                                         reads end with ``apb_pslverr`` (16 errors at
+                                                                         0.941 ns, 17 at 0.833 ns)
+   ========================================== ========================== =====================================================

@@ -38,6 +38,14 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=fast/cdr_lock +period_ns=0.833", "+test=fast/spectrum +period_ns=0.833",
              "+test=fast/mask_bounds +period_ns=0.833"]
 
+# The handshake bench counts the wait states of APB transfers and checks
+# their outcomes around each reset, at this grade's clock
+[[extra_bench]]
+top       = "handshake_tb"
+files     = ["tests/handshake/handshake_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=transfer_timing", "+test=apb_reset_timing", "+test=core_reset_abandon"]
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------

@@ -39,6 +39,14 @@ files     = ["tb/apb_master.sv", "tb/record_monitor.sv", "tb/trigger_engine_tb.s
 timescale = "1ns/1ps"
 plusargs  = ["+test=cdr_lock", "+test=spectrum", "+test=mask_bounds"]
 
+# The handshake bench counts the wait states of APB transfers and checks
+# their outcomes around each reset, at this grade's clock
+[[extra_bench]]
+top       = "handshake_tb"
+files     = ["tests/handshake/handshake_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=transfer_timing", "+test=apb_reset_timing", "+test=core_reset_abandon"]
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------

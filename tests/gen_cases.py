@@ -124,11 +124,14 @@ def vertex_address(bound, index):
     return VERTEX_BASE + 4 * (16 * bound + index)
 
 
+LAST_FLAG = 1 << 24
+
+
 def vertex_words(vertices):
     words = []
     for index, (phase, amplitude) in enumerate(vertices):
-        last = 1 if index == len(vertices) - 1 else 0
-        words.append((phase & 0xFFF) | ((amplitude & 0xFFF) << 12) | (last << 24))
+        last = LAST_FLAG if index == len(vertices) - 1 else 0
+        words.append((phase & 0xFFF) | ((amplitude & 0xFFF) << 12) | last)
     return words
 
 
@@ -471,8 +474,10 @@ class Scenario:
                 end = start + EXECUTE[2] + COMPLETE[2]
         return end
 
-    def write_bound(self, bound, vertices):
+    def write_bound(self, bound, vertices, flagged=True):
         for index, word in enumerate(vertex_words(vertices)):
+            if not flagged:
+                word &= ~LAST_FLAG
             self.write(vertex_address(bound, index), word)
 
     def barrier(self):
@@ -1516,6 +1521,24 @@ def run_mask_bounds():
     s.write(CTRL, MASK_EN | CDR_EN | REC_EN | SYNC_NCO)
     s.barrier()
 
+    # Bounds of 16 vertices. The top has no last flag, so vertex 15 ends it,
+    # and the bottom flags vertex 15. Their first and last vertices alone
+    # would close the eye, so every eye hit rests on the vertices between.
+    # The six-vertex eye is then armed over them, and vertices 6 to 15 of
+    # the long bounds, left in the memory, must be ignored.
+    long_hits = []
+    for top, bottom, flagged in ((LONG_TOP, LONG_BOTTOM, False), (EYE_TOP, EYE_BOTTOM, True)):
+        s.write_bound(0, top, flagged=flagged)
+        s.write_bound(1, bottom)
+        s.configure([(MASK_CTRL, EYE), (HOLDOFF, 0), (CMD, CLEAR)])
+        s.arm()
+        wave.restart()
+        s.traffic(wave, LONG_WORDS, sync_first=True, glitch_every=LONG_GLITCH_EVERY, glitch_kind="eye")
+        s.idle(40)
+        read_all(s, (POINTS_TESTED, HIT_WORDS, TRIGGERS, REC_WRITTEN))
+        long_hits.append(s.read(HITS_EYE))
+    s.barrier()
+
     # Point 15 before a lost word. With no crossing since trg_sync the phases
     # are fixed, and point 15 of word 1 lies at 0.294 UI, inside the eye.
     # Before a lost word it reads 61 on a rising edge and must not hit, nor
@@ -1572,6 +1595,9 @@ def run_mask_bounds():
             lambda o: all([s.value(o, read) for read in held] == [s.value(o, read) for read in copy[1:]]
                           for held, copy in zip(held_reads, overlap_reads)))
     s.check("steep segments, vertices on and off the breakpoints", steep_coverage)
+    s.check("eye hits with bounds of 16 vertices and with six vertices over them",
+            lambda o: all(s.value(o, read) for read in long_hits))
+    s.check("the first and last vertices of the long bounds close the eye", long_chord_closed)
     s.check("point 15 at 61 in the eye, hit only before a valid word", point_15_records)
     s.check("a hit by each condition at every point, decided by the pre-test", decided_records)
     return s
@@ -1629,6 +1655,24 @@ def crossed_traffic(s, words):
             s.add(valid=False)
         else:
             s.add(CROSSED_WORD)
+
+
+# The eye of EYE_TOP and EYE_BOTTOM drawn with 16 vertices each, and eye
+# glitches in a stretch of 4 Gb/s traffic
+LONG_TOP    = [(0, -100), (256, -60), (512, -20), (768, 20), (1024, 50), (1300, 80), (1600, 110),
+               (1900, 115), (2200, 115), (2500, 110), (2800, 80), (3072, 50), (3328, 20),
+               (3584, -20), (3840, -60), (4095, -100)]
+LONG_BOTTOM = [(phase, -amplitude) for phase, amplitude in LONG_TOP]
+LONG_WORDS        = 160
+LONG_GLITCH_EVERY = 5
+
+
+def long_chord_closed(outcome):
+    """Breakpoints of a long bound taken from its vertices 0 and 15 alone
+    leave no eye, so a hit of the long eye needs the other vertices."""
+    top = breakpoints(vertex_words([LONG_TOP[0], LONG_TOP[-1]]) + [0] * 14, SEGMENTS)
+    bottom = breakpoints(vertex_words([LONG_BOTTOM[0], LONG_BOTTOM[-1]]) + [0] * 14, SEGMENTS)
+    return len(LONG_TOP) == 16 and all(t <= b for t, b in zip(top, bottom))
 
 
 # An eye of +/-150 from 0.25 to 0.75 UI; outside it the bounds cross

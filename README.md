@@ -217,7 +217,7 @@ and failed checks.
 constraints, its GDS and picture; `make handoff` adds the hand-off views
 (LEF with the L outline, Liberty at both corners, SPEF, netlist,
 stand-alone constraints of each grade and mode); `make bench` runs the
-bench alone. `make VARIANT=wide_notch` builds the derivative in
+testbench and the handshake bench alone. `make VARIANT=wide_notch` builds the derivative in
 `build/wide_notch` from release 1.6's synthesis, and accepts the same
 targets. `make signoff` rebuilds release 1.6 and the derivative, runs
 the sign-off command for each grade and for the derivative
@@ -274,7 +274,7 @@ folder; it is never committed.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking testbench, the SRAM models and the list of open items, as locked |
 | `model/` | bit-exact Python reference model and its self-test |
-| `tests/` | case generator and cases (the 1.2 GHz grade's power loads and rate-dependent runs in `tests/cases/fast`), scan and reset benches, bad inputs of the own checks, the release 1.5 and 1.6 pin references |
+| `tests/` | case generator and cases (the 1.2 GHz grade's power loads and rate-dependent runs in `tests/cases/fast`), the APB handshake bench, scan and reset benches, bad inputs of the own checks, the release 1.5 and 1.6 pin references |
 | `constraints/` | SDC of the `func` and `shift` modes for each grade |
 | `flow/` | layout scripts, one a stage, and their settings, with the derivative's over them |
 | `scripts/` | floorplan, power, clock-gating, hold-buffer, GDS, LEF and hand-off scripts |
