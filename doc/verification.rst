@@ -850,7 +850,11 @@ gives each run with what it checks.
 At 0.941 ns every spaced transfer has 3 wait states (66) and every
 back-to-back one 4 (96). No fourth wait state occurs, since the core
 answers within 5 ``clk`` cycles, well inside one ``apb_pclk`` cycle,
-and the bench has no metastability. The ID reads after an APB reset
+and the bench has no metastability. For the same reason the bench
+reaches neither the sixth edge after an APB reset nor the longer first
+transfers that a late synchronizer sample gives, so it checks the
+interface description's timing only where every synchronizer takes a
+level at the first edge after it changes. The ID reads after an APB reset
 that are set up at edges 1 to 5 after the rise complete at edge 9, and
 those at edges 6 and 7 at edges 10 and 11. Under the core reset, 48
 writes end with ``apb_pslverr`` after wait states and 32 are refused,
@@ -886,7 +890,10 @@ On the RTL the bench, mutant and coverage step of CI (``signoff run
 signoff/trigger_engine_1200.toml --only
 lock,design,bench,mutants,coverage``) passes with the new runs. The
 benches catch 28 of 30 mutants and 19 of 20 in the control logic, and
-the three survivors are those of section 4. Both new checks were run on
+the three survivors are those of section 4. In run R045, ``make
+signoff`` on commit ``b8d69e0`` gave SIGNOFF PASS for the three
+configurations, with the new phase of ``mask_bounds`` passing on the
+synthesized and final netlists of both grades. Both new checks were run on
 copies of the RTL with one line changed, and fail there. With either
 change the same CI step fails. The table lists the results.
 

@@ -64,6 +64,7 @@ run that decided something has a record beside this table.
    R042  d3d1683 sign-off, wide    +64.7     0        +6.2      0        0      10,967     r042_wide_notch_first_record.rst
    R043  f0ef660 sign-off, wide    +64.3     0        +6.2      0        0      10,967     r043_wide_notch_record.rst
    R044  0126253 sign-off, all     +27.6     0        +6.2      0        0      10,967     r044_release_1_7.rst
+   R045  b8d69e0 sign-off, all     +27.6     0        +6.2      0        0      10,967     r045_handshake_bench.rst
    ===== ======= ================= ========= ======== ========= ======== ====== ========== ==========================
 
 Power runs

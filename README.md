@@ -137,7 +137,10 @@ SIGNOFF PASS (run R038), and `make release RELEASE=1.6` rebuilt release
 derivative in record run R043, with every own check passing but its
 mask-alone power, and again in its release run R044 on commit
 `0126253`, which built release 1.6 and the derivative from a clean
-checkout and gave SIGNOFF PASS for all three configurations.
+checkout and gave SIGNOFF PASS for all three configurations. Run R045
+repeated that sign-off on commit `b8d69e0`, which adds the handshake
+bench and bounds of 16 vertices to the tests, with SIGNOFF PASS for the
+three configurations and the same figures.
 
 Open, so no release is **signed off**:
 
@@ -179,6 +182,12 @@ Open, so no release is **signed off**:
   The interface description (section 6) requires three cycles, and the
   RTL is unchanged. The bench's first transfer after an APB reset has
   its setup phase two `apb_pclk` edges later, so no bench case meets it.
+- the locked testbench drives its APB inputs at an `apb_pclk` edge,
+  and Verilator lets the design sample them at that edge, one edge
+  earlier than the bench's comments give. Its twelve standard runs also
+  pass in the four-state simulator. The handshake bench delays its
+  inputs by 100 ps and has no metastability, so it reaches no late
+  synchronizer sample (verification document, section 12).
 
 Facts of release 1.4 that release 1.5 removes: release 1.4's two
 flip-flops of the trigger bit are in no scan chain (review row R42), and
