@@ -228,7 +228,7 @@ raises the acknowledge with the read data and the error flag. A write
 takes effect at the ``clk`` edge that executes it, and a read returns
 the values held before that edge. ``apb_pready`` stays low until the
 acknowledge has been synchronized. A transfer therefore takes 5 or 6
-``apb_pclk`` cycles (3 or 4 wait states), up to 9 in the first transfer
+``apb_pclk`` cycles (3 or 4 wait states), up to 10 in the first transfer
 after a reset, and longer where it, or a transfer that an APB reset
 abandoned, waits for a memory. A transfer refused because the core
 reset is active ends without wait states.

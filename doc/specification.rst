@@ -94,12 +94,12 @@ result for that word is in a register.
    Spectrum              two multiply-add units, 32 bins each                       5        not bound
    Spectrum finish       copy, power, floor, periodic and random jitter             serial   within 600 cycles
    Mask arming           expansion of the vertex lists into segment tables          serial   before use
-   APB slave             APB3 with wait states and a four-phase handshake           5 to 9   APB cycles
+   APB slave             APB3 with wait states and a four-phase handshake           5 to 10  APB cycles
    ===================== ========================================================== ======== ==============
 
 An APB transfer refused during a core reset takes 2 cycles. One that
 waits for a memory, or that follows an APB reset which abandoned a
-transfer waiting for a memory, can take longer than 9 (interface
+transfer waiting for a memory, can take longer than 10 (interface
 sections 4 and 6).
 
 The trigger latency is exactly 10 edges for every hit word, because the

@@ -483,8 +483,12 @@ module handshake_tb;
 
   localparam int RISE_STEPS = 8;
 
-  // The interface description, section 4, gives the first transfer after a
-  // reset up to 9 cycles, so an OKAY read here has 3 to 7 wait states.
+  // The interface description, section 4, allows the first transfer after a
+  // reset up to 10 cycles, but after a core reset it takes at most 9. The
+  // abandoned request's acknowledge rises three clk cycles after the core
+  // reset ends, so the APB side takes it at most one apb_pclk edge after it
+  // takes the end of the reset, even where one of the two samples is late.
+  // An OKAY read here therefore has 3 to 7 wait states.
   localparam int FIRST_WAITS_MAX = 7;
 
   int writes_cut      = 0;
